@@ -374,8 +374,9 @@ Register ring
 -------------
 
 The ring carries messages of two words on ``ring_clk``. ``ring_in_last`` marks
-the second word. Between messages the ring master must leave at least two
-idle cycles on every link.
+the second word. The ring master must leave at least two idle cycles between
+the messages that it sends. A node takes messages back to back, so the gaps
+may close where a node inserts a response.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +406,12 @@ idle cycles on every link.
 A request with a nonzero hop count is forwarded with the count less one.
 Responses and kind 3 are forwarded unchanged. A request with hop count 0 is
 taken by this engine and not forwarded. Every request taken is answered with
-one response message, sent from ``ring_out`` when the node is not forwarding,
-whose header repeats the request's with kind 2 and the status, and whose data
-word is the read data, or the write data for a write.
+one response message whose header repeats the request's with kind 2 and the
+status. Its data word is the read data (0 for a bad address), or the write
+data for a write. A request answered busy or reset is answered in place: its
+header is rewritten and its own data word passes on. A response to a
+performed access is sent from ``ring_out`` in the first gap between forwarded
+messages.
 
 One access may be outstanding. The node answers a request that arrives while
 another is outstanding with status busy, and does not perform it. While
@@ -417,7 +421,10 @@ access is answered with status reset, and a write may or may not have taken
 effect. In all of these the node goes on forwarding other messages.
 
 Forwarding latency is two ring cycles while the node is idle, and at most
-four while it sends a response. ``ring_rst_n`` clears the node: messages in
+three while it sends a response. An access takes at most 12 ring cycles from
+the request's first word in to the response's first word out, when no
+forwarded traffic is in the way. A second word that arrives without a first
+is dropped. ``ring_rst_n`` clears the node: messages in
 it are lost, an outstanding access is never answered, and no input is taken
 until the reset has been released. Registers are in the core domain and keep
 their values through a ring reset.
