@@ -1,0 +1,123 @@
+{
+  "top": "stats_top",
+  "files": [
+    "rtl/stats_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/mem_hist_bank.sv",
+    "rtl/mem_zone_store.sv",
+    "rtl/mem_row_buffer.sv",
+    "rtl/mem_result.sv",
+    "rtl/slice_input.sv",
+    "rtl/slice_zone.sv",
+    "rtl/slice_bpf.sv",
+    "rtl/slice_color.sv",
+    "rtl/slice_hist.sv",
+    "rtl/slice_zone_store.sv",
+    "rtl/slice_readout.sv",
+    "rtl/slice_clock.sv",
+    "rtl/stats_slice.sv",
+    "rtl/top_pixel_pipe.sv",
+    "rtl/pd_input.sv",
+    "rtl/pd_corr.sv",
+    "rtl/pd_fit.sv",
+    "rtl/stats_stream.sv",
+    "rtl/ring_node.sv",
+    "rtl/reg_block.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/jtag_tap.sv",
+    "rtl/stats_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stats_tb",
+    "files": [
+      "tb/models/mem_fault_pkg.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/bench_pkg.sv",
+      "tb/pixel_source.sv",
+      "tb/stats_sink.sv",
+      "tb/ring_master.sv",
+      "tb/tap_master.sv",
+      "tb/stats_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=hist_hits",
+      "+test=small_zones",
+      "+test=config_change",
+      "+test=overrun",
+      "+test=abort",
+      "+test=ring",
+      "+test=bist",
+      "+test=bist_fault"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/stats_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "stats_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/stats_top/config.mk",
+    "sdc": [
+      "flow/sdc/stats_top_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

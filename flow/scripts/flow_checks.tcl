@@ -1,0 +1,85 @@
+# Checks that stop the flow: constraints that match nothing, unconstrained
+# endpoints, misplaced macros and floating supplies
+
+# Read one mode's constraints; any warning while reading fails the stage.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $text]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings reading $sdc, first: [lindex $warnings 0]"
+  }
+}
+
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup found unconstrained or unclocked paths"
+  }
+}
+
+# Every macro is fixed inside the core on the manufacturing grid and
+# overlaps no other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $faults]} {
+    error "macros: [join $faults {; }]"
+  }
+}
+
+# Every supply pin is on a supply net of its kind, and each net is one
+# connected grid.
+proc check_supplies {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] supply pins float, first: [lindex $faults 0]"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "grid $net: $message"
+    }
+  }
+}

@@ -1,0 +1,24 @@
+# Liberty view of the placed slice at one corner. Each corner is written in
+# a session of its own: with several loaded, every view gets the slow
+# clock-to-output, which hides hold misses at the top.
+
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+if {[llength $::env(CORNERS)] != 1} {
+  error "write one corner a session, not $::env(CORNERS)"
+}
+read_db $::env(RESULTS)/3_2_place.odb
+read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
+
+# Arcs for the scan and BIST pins too, so that the top can time every mode
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
+unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
+
+# Test mode and scan enable never change during an at-speed cycle, so their
+# own paths get the shift period instead of the core period.
+set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name stats_slice_$::env(CORNERS) -cell_name stats_slice \
+  $::env(RESULTS)/stats_slice_$::env(CORNERS).lib

@@ -1,0 +1,15 @@
+# Statistics slice running March BIST at core speed
+set sdc_dir [file dirname [info script]]
+set core_period 943.4
+source [file join $sdc_dir stats_slice_clocks.sdc]
+
+# Scan muxes and reset bypass off
+set_case_analysis 0 [get_ports test_mode]
+# Shift off
+set_case_analysis 0 [get_ports scan_en]
+# The collars follow bist_mode through the slice's own register, whose flop
+# keeps only an inverted output, so QN at 0 gives them the memory ports.
+set_case_analysis 0 [get_pins bist_mode_q*/QN]
+
+source [file join $sdc_dir stats_slice_derates.sdc]
+source [file join $sdc_dir stats_slice_ports.sdc]

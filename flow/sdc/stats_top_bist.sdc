@@ -1,0 +1,16 @@
+# Statistics and autofocus top running March BIST at core speed
+set sdc_dir [file dirname [info script]]
+set core_period 943.4
+set ring_period 4000
+source [file join $sdc_dir stats_top_clocks.sdc]
+
+# Scan muxes and reset bypass off
+set_case_analysis 0 [get_ports test_mode]
+# Shift off
+set_case_analysis 0 [get_ports scan_en]
+# The collars follow the BIST controller's mode register, not a port. Its
+# flop keeps only an inverted output, so QN at 0 gives them the memories.
+set_case_analysis 0 [get_pins {u_mbist.bist_mode$_*/QN}]
+
+source [file join $sdc_dir stats_top_derates.sdc]
+source [file join $sdc_dir stats_top_ports.sdc]

@@ -1,0 +1,17 @@
+# Statistics and autofocus top in at-speed capture, launch off capture
+set sdc_dir [file dirname [info script]]
+set core_period 943.4
+set ring_period 4000
+source [file join $sdc_dir stats_top_clocks.sdc]
+
+# Scan muxes on, clock gates forced open and reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+# Capture cycle, flops take their functional input
+set_case_analysis 0 [get_ports scan_en]
+# Core reset held off by the tester
+set_case_analysis 1 [get_ports rst_n]
+# Ring reset held off by the tester
+set_case_analysis 1 [get_ports ring_rst_n]
+
+source [file join $sdc_dir stats_top_derates.sdc]
+source [file join $sdc_dir stats_top_ports.sdc]
