@@ -134,8 +134,9 @@ row 0 whatever came before it.
 The engine never stalls a stream outside reset: every slice takes one sample a
 cycle on each stream. The front end may hold ``tvalid`` low at any time, and
 the four streams need not be aligned to the cycle. They must carry the same
-frame structure, with each stream's ``tuser`` for frame F arriving before any
-stream's ``tuser`` for frame F+2.
+frame structure, with every stream's ``tuser`` for frame F arriving before
+any stream's ``tuser`` for frame F+1, because configuration loaded at a frame
+start is shared by all slices.
 
 Zones
 ~~~~~

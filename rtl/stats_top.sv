@@ -1,5 +1,7 @@
 // Statistics and autofocus engine top: four slices, phase detect, streamer, ring, BIST and TAP
 module stats_top (
+  // Sample bits 15:12 are ignored.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] pix0_tdata,
   input  logic        pix0_tvalid,
   output logic        pix0_tready,
@@ -20,6 +22,7 @@ module stats_top (
   output logic        pix3_tready,
   input  logic        pix3_tuser,
   input  logic        pix3_tlast,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic [31:0] pd_tdata,
   input  logic        pd_tvalid,
@@ -89,6 +92,8 @@ module stats_top (
   );
 
   // Root clock gates
+  // The results store runs on the phase-detect clock, so the streamer's read
+  // request opens that gate as well.
   logic pd_clk_gated;
   logic pd_clock_request;
   logic stream_clk_gated;
@@ -169,13 +174,13 @@ module stats_top (
   logic [4:0]  pd_bist_done;
 
   // Slices
-  logic [3:0][15:0] pix_tdata;
+  logic [3:0][11:0] pix_tdata;
   logic [3:0]       pix_tvalid;
   logic [3:0]       pix_tready;
   logic [3:0]       pix_tuser;
   logic [3:0]       pix_tlast;
   logic [3:0]       slice_ready;
-  logic [3:0][15:0] slice_pix_tdata;
+  logic [3:0][11:0] slice_pix_tdata;
   logic [3:0]       slice_pix_tvalid;
   logic [3:0]       slice_pix_tuser;
   logic [3:0]       slice_pix_tlast;
@@ -188,11 +193,12 @@ module stats_top (
   logic [3:0][8:0]  slice_rd_addr;
   logic [3:0]       slice_rd_valid;
   logic [3:0][63:0] slice_rd_data;
+  // Slice chains are joined when the top chains are stitched.
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0][7:0]  slice_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign pix_tdata = {pix3_tdata, pix2_tdata, pix1_tdata, pix0_tdata};
+  assign pix_tdata = {pix3_tdata[11:0], pix2_tdata[11:0], pix1_tdata[11:0], pix0_tdata[11:0]};
   assign pix_tvalid = {pix3_tvalid, pix2_tvalid, pix1_tvalid, pix0_tvalid};
   assign pix_tuser = {pix3_tuser, pix2_tuser, pix1_tuser, pix0_tuser};
   assign pix_tlast = {pix3_tlast, pix2_tlast, pix1_tlast, pix0_tlast};
@@ -202,7 +208,7 @@ module stats_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ready          (slice_ready[0]),
-    .pix_tdata      (slice_pix_tdata[0]),
+    .pix_tdata      ({4'h0, slice_pix_tdata[0]}),
     .pix_tvalid     (slice_pix_tvalid[0]),
     .pix_tuser      (slice_pix_tuser[0]),
     .pix_tlast      (slice_pix_tlast[0]),
@@ -243,7 +249,7 @@ module stats_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ready          (slice_ready[1]),
-    .pix_tdata      (slice_pix_tdata[1]),
+    .pix_tdata      ({4'h0, slice_pix_tdata[1]}),
     .pix_tvalid     (slice_pix_tvalid[1]),
     .pix_tuser      (slice_pix_tuser[1]),
     .pix_tlast      (slice_pix_tlast[1]),
@@ -284,7 +290,7 @@ module stats_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ready          (slice_ready[2]),
-    .pix_tdata      (slice_pix_tdata[2]),
+    .pix_tdata      ({4'h0, slice_pix_tdata[2]}),
     .pix_tvalid     (slice_pix_tvalid[2]),
     .pix_tuser      (slice_pix_tuser[2]),
     .pix_tlast      (slice_pix_tlast[2]),
@@ -325,7 +331,7 @@ module stats_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ready          (slice_ready[3]),
-    .pix_tdata      (slice_pix_tdata[3]),
+    .pix_tdata      ({4'h0, slice_pix_tdata[3]}),
     .pix_tvalid     (slice_pix_tvalid[3]),
     .pix_tuser      (slice_pix_tuser[3]),
     .pix_tlast      (slice_pix_tlast[3]),

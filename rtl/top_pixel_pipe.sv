@@ -1,22 +1,22 @@
-// Pixel distribution and frame recording control.
-// Each of the four pixel streams is registered at the west edge and carried
-// through two more registers to its slice. At the first tuser of a frame on
-// any stream we decide whether all slices record that frame and into which
-// copy, and every stream's tuser of that frame later picks the same decision
-// out of a short history. The copy states follow frame_done and frame_abort
-// from all four slices and the streamer's release of a streamed or swept copy.
+// Pixel distribution and frame recording.
+// Each pixel stream is registered at the west edge and passes two more
+// registers on its way to its slice. The first tuser of a frame on any stream
+// decides whether all slices record the frame and into which copy, and the
+// other streams' tuser of that frame take the same decision from a short
+// history. Copy states follow frame_done and frame_abort from all four slices
+// and the streamer's release of a streamed or swept copy.
 module top_pixel_pipe (
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic [3:0][15:0] pix_tdata,
+  input  logic [3:0][11:0] pix_tdata,
   input  logic [3:0]       pix_tvalid,
   output logic [3:0]       pix_tready,
   input  logic [3:0]       pix_tuser,
   input  logic [3:0]       pix_tlast,
 
   input  logic [3:0]       slice_ready,
-  output logic [3:0][15:0] slice_pix_tdata,
+  output logic [3:0][11:0] slice_pix_tdata,
   output logic [3:0]       slice_pix_tvalid,
   output logic [3:0]       slice_pix_tuser,
   output logic [3:0]       slice_pix_tlast,
@@ -47,11 +47,11 @@ module top_pixel_pipe (
 
   logic [3:0]       ready_copy;
   logic [3:0]       edge_valid;
-  logic [3:0][15:0] edge_data;
+  logic [3:0][11:0] edge_data;
   logic [3:0]       edge_user;
   logic [3:0]       edge_last;
   logic [3:0]       mid_valid;
-  logic [3:0][15:0] mid_data;
+  logic [3:0][11:0] mid_data;
   logic [3:0]       mid_user;
   logic [3:0]       mid_last;
   logic [3:0]       mid_record;
@@ -111,6 +111,8 @@ module top_pixel_pipe (
   // A stream whose count equals the number of decisions made so far brings
   // the first tuser of a new frame. The front end keeps the streams within
   // two frames of each other, so two-bit counts compare without ambiguity.
+  // frame_start leaves straight from the edge registers, so the register
+  // block's shadow copy reaches the slices a cycle ahead of this tuser.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       frame_begin[n] = edge_valid[n] & edge_user[n];
