@@ -145,7 +145,9 @@ Each strip is divided into 8 x 8 zones of ``ZONE_WIDTH`` columns and
 ``ZONE_HEIGHT`` rows (register ``ZONE``). Zone column ``c / ZONE_WIDTH``
 and zone row ``r / ZONE_HEIGHT`` give the zone index ``8 * zone_row +
 zone_column`` (0 to 63). Samples at columns from ``8 * ZONE_WIDTH`` or rows
-from ``8 * ZONE_HEIGHT`` onwards belong to no zone and are not counted.
+from ``8 * ZONE_HEIGHT`` onwards belong to no zone and are not counted. Where
+the strip is narrower than eight zones, the zones beyond its last column read
+as zero. Samples before the first ``tuser`` after reset are not counted.
 ``ZONE_WIDTH`` is 4 to 256 and ``ZONE_HEIGHT`` 1 to 1,024.
 
 A frame ends with the last sample of row ``8 * ZONE_HEIGHT - 1`` (the end of
@@ -728,6 +730,8 @@ inside the slice, and every output comes from a slice register. ``rst_n``,
      - scan; ``scan_out`` tied low in the RTL
 
 Readout timing: if ``rd_req`` is high at the slice pin in cycle n,
-``rd_valid`` is high with the data in cycle n + 4. A request for copy c must
+``rd_valid`` is high with the data in cycle n + 4. ``rd_data`` holds while
+``rd_valid`` is low. Each histogram word of a copy is read once (a second read
+in the next cycle would meet the clearing write). A request for copy c must
 not be made while the slice may still be writing c, which the top's
 recording rule ensures.

@@ -1,8 +1,8 @@
 // Contrast filter: symmetric 9-tap FIR on same-colour samples two apart,
 // shifted, taken as a magnitude, clamped to 4,095 and squared. The pipeline
-// is pre-add, multiply, two adder levels, shift and clamp, and a square split
-// into three 6 x 6 products and their sum, so the energy of a window leaves
-// seven cycles after the window.
+// is pre-add, multiply, three adder levels, shift and clamp, and a square
+// split into three 6 x 6 products and their sum, so the energy of a window
+// leaves eight cycles after the window.
 module slice_bpf (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +23,8 @@ module slice_bpf (
   logic [12:0]        pair [5];
   logic [16:0]        product_low [5];
   logic signed [17:0] product_high [5];
+  logic [17:0]        pair_low [3];
+  logic signed [18:0] pair_high [3];
   logic [19:0]        sum_low;
   logic signed [19:0] sum_high;
   logic signed [23:0] response;
@@ -74,10 +76,17 @@ module slice_bpf (
 
   // Adder tree
   always_ff @(posedge clk) begin
-    sum_low <= 20'(product_low[0]) + 20'(product_low[1]) + 20'(product_low[2])
-             + 20'(product_low[3]) + 20'(product_low[4]);
-    sum_high <= 20'(product_high[0]) + 20'(product_high[1]) + 20'(product_high[2])
-              + 20'(product_high[3]) + 20'(product_high[4]);
+    pair_low[0] <= 18'(product_low[0]) + 18'(product_low[1]);
+    pair_low[1] <= 18'(product_low[2]) + 18'(product_low[3]);
+    pair_low[2] <= 18'(product_low[4]);
+    pair_high[0] <= 19'(product_high[0]) + 19'(product_high[1]);
+    pair_high[1] <= 19'(product_high[2]) + 19'(product_high[3]);
+    pair_high[2] <= 19'(product_high[4]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_low <= 20'(pair_low[0]) + 20'(pair_low[1]) + 20'(pair_low[2]);
+    sum_high <= 20'(pair_high[0]) + 20'(pair_high[1]) + 20'(pair_high[2]);
   end
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ module slice_clock (
   output logic clk_gated
 );
 
-  // A sample leaving the stage register reaches its zone write within 20
+  // A sample leaving the stage register reaches its zone write within 21
   // cycles, counting the eight window shifts after the end of a row. The
   // count keeps a few cycles more as margin.
   localparam logic [4:0] DRAIN_CYCLES = 5'd24;

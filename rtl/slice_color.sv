@@ -14,7 +14,7 @@ module slice_color (
   output logic [19:0] luma
 );
 
-  localparam int DELAY = 5;
+  localparam int DELAY = 6;
 
   logic [11:0] delay_sample [DELAY];
   logic [1:0]  delay_colour [DELAY];
@@ -43,8 +43,8 @@ module slice_color (
   end
 
   // Frame configuration
-  // Loaded as the frame's first centre sample leaves the fourth delay stage,
-  // so it picks the new weight and every earlier sample the old one.
+  // Loaded as the frame's first centre sample leaves the next to last delay
+  // stage, so it picks the new weight and every earlier sample the old one.
   always_ff @(posedge clk) begin
     if (delay_first[DELAY-2]) begin
       for (int index = 0; index < 4; index++) begin

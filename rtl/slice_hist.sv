@@ -3,9 +3,9 @@
 // bins: the word address goes to the read port from a register, and in the
 // next cycle the read data passes one select, four saturating incrementers and
 // the lane merge into the write port. A sample that hits the word written in
-// the cycle before takes the forward register instead of the read data, whose
-// read met that write on one edge. The block also zeroes all four register
-// files after reset and zeroes every word behind the readout.
+// the cycle before takes the forward register, because its own read met that
+// write on the same edge. The block also zeroes the register files after reset
+// and every word behind the readout.
 module slice_hist (
   input  logic        clk,
   input  logic        rst_n,

@@ -57,7 +57,7 @@ module slice_zone (
   output logic               frame_abort
 );
 
-  localparam int DELAY = 6;
+  localparam int DELAY = 7;
 
   logic [7:0]  width_last;
   logic [9:0]  height_last;

@@ -1,12 +1,10 @@
 // Zone sums. Registers hold the sums of the running zone in the current row,
-// and at each zone crossing they are added to the zone's stored word and
-// written back. The stored word is read ahead, one stage before the zone's
-// last sample is added, or two stages before where the first slot holds the
-// write of the previous zone, and is held in a register. The add is split
-// over the two cycles after the crossing: the low part of every field with
-// its carry first, then the high part as the word is written, so neither an
-// adder nor the macro output sits on a path into the macro. The first row of a
-// zone band writes its sums without adding.
+// and at each zone crossing they are added to the zone's stored word, which
+// was read ahead into a holding register. The add is split over the two
+// cycles after the crossing, the low part of each field with its carry first
+// and the high part as the word is written, so that no adder and no macro
+// output lies on a path into the macro. The first row of a zone band writes
+// its sums without adding.
 module slice_zone_store
   import stats_pkg::*;
 (
@@ -63,6 +61,8 @@ module slice_zone_store
   localparam int LUMA_BASE = 4 * COLOR_SUM_BITS;
   localparam int ENERGY0_BASE = LUMA_BASE + LUMA_SUM_BITS;
   localparam int ENERGY1_BASE = ENERGY0_BASE + ENERGY_SUM_BITS;
+
+  // Position of a field's high part
   function automatic int high_base(input int field);
     case (field)
       0, 1, 2, 3: high_base = COLOR_SUM_BITS * field + COLOR_LOW;
@@ -125,10 +125,10 @@ module slice_zone_store
   logic [255:0]       readout_line;
 
   // Stored word fetch
-  // An early read is needed only when the previous zone ends two stages
-  // ahead, because its write then takes the normal slot. Zone ends are at
-  // least four samples apart except for the last zone of a row, so the two
-  // kinds never meet each other or a write.
+  // A zone's word is read one stage before its last sample reaches the sum
+  // stage, or a stage earlier where the write of the previous zone takes that
+  // slot. Zone ends are at least four samples apart except for the last zone
+  // of a row, so reads never meet each other or a write.
   assign fetch_early = early_zone_last && !early_band_first && store_write;
   assign fetch_normal = ahead_zone_last && !ahead_band_first && !ahead_fetched;
 
@@ -215,7 +215,7 @@ module slice_zone_store
     end
   end
 
-  // Low half of the add
+  // Write pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= 1'b0;
@@ -240,6 +240,7 @@ module slice_zone_store
     write_copy <= store_copy;
   end
 
+  // Low half of the add
   always_ff @(posedge clk) begin
     for (int field = 0; field < FIELDS; field++) begin
       write_sum[high_base(field) +: HIGH_BITS] <= store_band_first ? '0 : held_word[high_base(field) +: HIGH_BITS];
