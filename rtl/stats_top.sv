@@ -105,9 +105,22 @@ module stats_top (
   logic [7:0] result_rd_addr;
   logic bist_mode;
 
+  // The collars on the phase-detect clock must see bist_mode fall, or they
+  // miss its next rise and keep the last run's fail bits, so the gate stays
+  // open for one edge after it falls.
+  logic bist_mode_delayed;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_mode_delayed <= 1'b0;
+    end else begin
+      bist_mode_delayed <= bist_mode;
+    end
+  end
+
   clock_gate u_pd_gate (
     .clk        (clk),
-    .enable     (pd_clock_request | result_rd_req | bist_mode),
+    .enable     (pd_clock_request | result_rd_req | bist_mode | bist_mode_delayed),
     .test_enable(test_mode),
     .clk_gated  (pd_clk_gated)
   );
