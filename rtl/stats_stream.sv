@@ -436,9 +436,21 @@ module stats_stream (
     end
   end
 
+  // The packet marks are reset with st_tvalid, so that no control output is
+  // unknown after reset. The data is not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_statistics <= 1'b0;
+      st_tuser <= 1'b0;
+      st_tlast <= 1'b0;
+    end else if (fifo_pop) begin
+      {st_statistics, st_tuser, st_tlast} <= fifo_entry[fifo_read_pointer[3:0]][66:64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      {st_statistics, st_tuser, st_tlast, st_tdata} <= fifo_entry[fifo_read_pointer[3:0]];
+      st_tdata <= fifo_entry[fifo_read_pointer[3:0]][63:0];
     end
   end
 

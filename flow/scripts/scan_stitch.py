@@ -67,6 +67,23 @@ def buffered_nets(net):
     return found
 
 
+def data_loads(net):
+    """Flops whose functional D a net reaches, through buffers, inverters and scan muxes."""
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = master_name(inst)
+        pin = iterm.getMTerm().getName()
+        if master.startswith(("SDF", "DFF")) and pin == "D":
+            found.append(inst.getName())
+        elif (is_buffer(inst) or master.startswith("INV")) and iterm.isInputSignal() \
+                or master.startswith("AO22") and pin == "B2":
+            output = next(t for t in inst.getITerms() if t.isOutputSignal())
+            if output.getNet():
+                found += data_loads(output.getNet())
+    return found
+
+
 clock_cache = {}
 
 
@@ -173,23 +190,23 @@ def main():
         raise StitchError("no scan flops found")
 
     # Synchronizer pairs stay together, first stage ahead of the second, so
-    # that a first stage drives nothing but its own second stage.
+    # that a first stage drives nothing but its own second stage. Synthesis
+    # may rename the second stage after the wrapper's output, so it is found
+    # by connection.
     by_name = {element["instance"]: element for element in elements}
-    units = []
-    paired = set()
+    partners = {}
     for element in elements:
-        name = element["instance"]
-        if name in paired:
-            continue
-        if "stage2" in name and name.replace("stage2", "stage1") in by_name:
-            continue
-        if "stage1" in name:
-            partner = by_name.get(name.replace("stage1", "stage2"))
-            if partner is None or partner["domain"] != element["domain"]:
-                raise StitchError(f"synchronizer {name} has no second stage on the chains")
-            paired.add(partner["instance"])
-            units.append([element, partner])
-        else:
+        if "stage1" in element["instance"]:
+            found = [name for name in data_loads(element["out"].getNet()) if name in by_name]
+            if len(found) != 1 or by_name[found[0]]["domain"] != element["domain"]:
+                raise StitchError(f"synchronizer {element['instance']} has no single second stage on the chains")
+            partners[element["instance"]] = by_name[found[0]]
+    second_stages = {partner["instance"] for partner in partners.values()}
+    units = []
+    for element in elements:
+        if element["instance"] in partners:
+            units.append([element, partners[element["instance"]]])
+        elif element["instance"] not in second_stages:
             units.append([element])
 
     # Hardened blocks: their chain k follows top segment k, in instance order.
@@ -257,7 +274,6 @@ def main():
             bterm.connect(odb.dbNet_create(block, bterm.getName()))
 
     # Stitch
-    lockup_master = db.findMaster(LOCKUP_MASTER)
     report = []
     for chain in chains:
         k = chain["index"]
@@ -268,19 +284,9 @@ def main():
         wire = 0.0
         position = bterm_centre(chain["scan_in"])
 
-        def lockup(suffix, after):
-            inst = odb.dbInst_create(block, lockup_master, f"scan_lockup_{k}{suffix}")
-            reconnect(inst.findITerm("D"), previous)
-            reconnect(inst.findITerm("CLK"), after["clock"])
-            box = block.findInst(after["instance"]).getBBox()
-            inst.setLocation(box.xMin(), box.yMin())
-            inst.setPlacementStatus("PLACED")
-            records.append({"instance": inst.getName(), "kind": "lockup", "domain": after["domain"]})
-            return output_net(inst.findITerm("Q"), f"scan_lockup_{k}{suffix}_q")
-
         for element in chain["flops"]:
             if previous_element and previous_element["domain"] != element["domain"]:
-                previous = lockup(f"_{len(records)}", previous_element)
+                previous = add_lockup(f"scan_lockup_{k}_{len(records)}", previous, previous_element, records)
             reconnect(element["si"], previous)
             records.append({"instance": element["instance"], "kind": element["kind"],
                             "domain": element["domain"], "inverted": inversions % 2 == 1})
@@ -292,7 +298,7 @@ def main():
 
         # Lockup at the end of the level's own flops, then the block chains
         if previous_element:
-            previous = lockup("", previous_element)
+            previous = add_lockup(f"scan_lockup_{k}", previous, previous_element, records)
         for inst, definition in blocks:
             reconnect(inst.findITerm(chain["scan_in"]), previous)
             inner = block_chain(definition, k)
@@ -342,6 +348,18 @@ def main():
     print(f"scan: {len(report)} chains of {min(lengths)} to {max(lengths)} flops ({spread:.2%}), "
           f"{sum(len(c['lockups']) for c in report)} lockup latches, "
           f"{sum(c['wire_um'] for c in report):.0f} um of scan wire, {len(off_chain)} flops off the chains")
+
+
+def add_lockup(name, data, after, records):
+    """Lockup latch on the clock of the flop before it, placed on that flop."""
+    inst = odb.dbInst_create(block, db.findMaster(LOCKUP_MASTER), name)
+    reconnect(inst.findITerm("D"), data)
+    reconnect(inst.findITerm("CLK"), after["clock"])
+    box = block.findInst(after["instance"]).getBBox()
+    inst.setLocation(box.xMin(), box.yMin())
+    inst.setPlacementStatus("PLACED")
+    records.append({"instance": name, "kind": "lockup", "domain": after["domain"]})
+    return output_net(inst.findITerm("Q"), f"{name}_q")
 
 
 def drive_port(port, net):
