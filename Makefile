@@ -2,10 +2,12 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 THREADS = 4
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
-# The platform sets its own list; DFFHQx4 has no scan twin.
+# The platform's list and DFFHQx4, which has no scan twin. It goes on the
+# command line of the synthesis, since the platform overwrites config.mk's.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export PLATFORM_DIR
@@ -42,7 +44,8 @@ $(SLICE)/1_synth.v: flow/stats_slice/config.mk designs/stats_slice.json $(SLICE_
 	cp $(SLICE)/orfs/results/asap7/stats_slice/base/1_2_yosys.v $@
 	cp $(SLICE)/orfs/reports/asap7/stats_slice/base/synth_stat.txt $(SLICE)/1_synth_stat.txt
 
-$(SLICE)/2_1_floorplan.odb: $(SLICE)/1_synth.v flow/scripts/slice_floorplan.tcl flow/scripts/scan_swap.tcl
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/1_synth.v flow/scripts/slice_floorplan.tcl flow/scripts/scan_swap.tcl \
+		flow/scripts/floorplan_procs.tcl flow/scripts/libraries.tcl
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_floorplan.tcl > $(SLICE)/2_1_floorplan.log 2>&1
 
 $(SLICE)/2_2_pdn.odb: $(SLICE)/2_1_floorplan.odb flow/scripts/slice_pdn.tcl
@@ -54,7 +57,7 @@ $(SLICE)/3_1_global.odb: $(SLICE)/2_2_pdn.odb flow/scripts/global_place.tcl flow
 $(SLICE)/3_2_place.odb: $(SLICE)/3_1_global.odb flow/scripts/place.tcl
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/place.tcl > $(SLICE)/3_2_place.log 2>&1
 
-$(SLICE)/reports/3_place_%.txt: $(SLICE)/3_2_place.odb flow/scripts/report.tcl
+$(SLICE)/reports/3_place_%.txt: $(SLICE)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_slice_%.sdc
 	mkdir -p $(SLICE)/reports
 	$(SLICE_ENV) STAGE=3_2_place MODE=$* $(OPENROAD) flow/scripts/report.tcl > $@ 2>&1
 
@@ -66,7 +69,7 @@ $(SLICE)/stats_slice.lef: $(SLICE)/3_2_place.odb flow/scripts/abstract.tcl
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/abstract.tcl > $(SLICE)/4_abstract.log 2>&1
 
 # One corner a session
-$(SLICE)/stats_slice_%.lib: $(SLICE)/3_2_place.odb flow/scripts/timing_model.tcl
+$(SLICE)/stats_slice_%.lib: $(SLICE)/3_2_place.odb flow/scripts/timing_model.tcl flow/sdc/stats_slice_func.sdc
 	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/4_model_$*.log 2>&1
 
 # Top
@@ -77,7 +80,7 @@ TOP_ENV = NETLIST=$(TOP)/1_synth.v RESULTS=$(TOP) LEVEL=stats_top \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
 	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*"
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-report
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-report top-image
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
@@ -108,7 +111,7 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scr
 $(TOP)/3_2_place.odb: $(TOP)/3_1_global.odb flow/scripts/place.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl > $(TOP)/3_2_place.log 2>&1
 
-$(TOP)/reports/3_place_%.txt: $(TOP)/3_2_place.odb flow/scripts/report.tcl
+$(TOP)/reports/3_place_%.txt: $(TOP)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_top_%.sdc
 	mkdir -p $(TOP)/reports
 	$(TOP_ENV) STAGE=3_2_place MODE=$* $(OPENROAD) flow/scripts/report.tcl > $@ 2>&1
 
@@ -120,28 +123,30 @@ $(TOP)/3_place.png: $(TOP)/3_2_place.odb flow/scripts/image_boxes.tcl flow/scrip
 CHECK_FLOORPLAN = openroad -python -no_init flow/scripts/check_floorplan.py
 CASES = build/flow_cases
 FLOW_CASES = tests/cases/flow_checks
-PYTHON_EXE ?= python3
 
-.PHONY: check-floorplan check-flow-cases early bench
-check-floorplan: $(SLICE)/3_1_global.odb
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-flow-cases early bench
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE)/3_1_global.odb
 	$(CHECK_FLOORPLAN) --level stats_slice --floorplan $(SLICE)/2_1_floorplan.odb --placed $(SLICE)/3_1_global.odb \
 		--config flow/stats_slice/config.mk --limits signoff/stats_slice.limits.toml
-	if [ -f $(TOP)/3_1_global.odb ]; then \
-		$(CHECK_FLOORPLAN) --level stats_top --floorplan $(TOP)/2_1_floorplan.odb --placed $(TOP)/3_1_global.odb \
-		--config flow/stats_top/config.mk --limits signoff/stats_top.limits.toml; fi
+
+check-floorplan-top: $(TOP)/3_1_global.odb
+	$(CHECK_FLOORPLAN) --level stats_top --floorplan $(TOP)/2_1_floorplan.odb --placed $(TOP)/3_1_global.odb \
+		--config flow/stats_top/config.mk --limits signoff/stats_top.limits.toml
 
 # Each deliberately bad input must fail the check that it was written for,
 # and the unchanged database must pass.
 check-flow-cases: $(SLICE)/3_1_global.odb
 	mkdir -p $(CASES)
-	$(SLICE_ENV) STAGE=3_1_global $(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/clean.log 2>&1
+	$(SLICE_ENV) CORNERS=slow STAGE=3_1_global $(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/clean.log 2>&1
 	for case in unmatched_port.sdc unconstrained_output.sdc overlapping_macro.tcl floating_supply.tcl; do \
-		if $(SLICE_ENV) STAGE=3_1_global CASE=$(FLOW_CASES)/$$case $(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/$$case.log 2>&1; then \
+		if $(SLICE_ENV) CORNERS=slow STAGE=3_1_global CASE=$(FLOW_CASES)/$$case $(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/$$case.log 2>&1; then \
 			echo "$$case: passed the flow checks"; exit 1; \
 		fi; \
 		echo "$$case: $$(grep -m1 '^Error' $(CASES)/$$case.log)"; \
 	done
-	$(SLICE_ENV) STAGE=3_1_global CASE=$(FLOW_CASES)/turned_register_file.tcl DAMAGED=$(CASES)/turned.odb \
+	$(SLICE_ENV) CORNERS=slow STAGE=3_1_global CASE=$(FLOW_CASES)/turned_register_file.tcl DAMAGED=$(CASES)/turned.odb \
 		$(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/turned_register_file.log 2>&1
 	if $(CHECK_FLOORPLAN) --level stats_slice --floorplan $(SLICE)/2_1_floorplan.odb --placed $(CASES)/turned.odb \
 		--config flow/stats_slice/config.mk --limits signoff/stats_slice.limits.toml > $(CASES)/turned_check.log 2>&1; then \
@@ -149,12 +154,20 @@ check-flow-cases: $(SLICE)/3_1_global.odb
 	fi
 	grep FAIL $(CASES)/turned_check.log
 
-# Constraints and taps of each level, on the placed slice and the top's
-# netlist or placed database
-early: $(SLICE)/3_1_global.odb
-	signoff run signoff/stats_slice.toml --early $(SLICE)/3_1_global.odb --out build/signoff/stats_slice_early
+# Constraints and taps of each level, on the placed slice and on the top's
+# placed database, or its netlist where the top is not placed
+.PHONY: early-slice early-top
+early: early-slice early-top
+
+early-slice: $(SLICE)/3_1_global.odb
+	signoff run signoff/stats_slice.toml --early $(SLICE)/3_1_global.odb --out build/signoff/stats_slice_early -j $(THREADS)
+
+early-top: $(TOP)/1_synth.v
 	signoff run signoff/stats_top.toml --early $(if $(wildcard $(TOP)/3_1_global.odb),$(TOP)/3_1_global.odb,$(TOP)/1_synth.v) \
-		--out build/signoff/stats_top_early
+		--out build/signoff/stats_top_early -j $(THREADS)
 
 bench:
-	signoff run signoff/stats_top.toml --only lock,design,bench --out build/signoff/stats_top_bench
+	signoff run signoff/stats_top.toml --only lock,design,bench --out build/signoff/stats_top_bench -j $(THREADS)
+
+# Scan stitching, scan flush and the reset check
+include flow/dft.mk

@@ -77,8 +77,11 @@ module slice_input (
   assign accept = pix_tvalid && ready;
 
   // Configuration capture
+  // The enable comes from the entry register, so that no port drives the
+  // 158 capture enables. The configuration is stable from a cycle before the
+  // frame's first sample until the next frame start.
   always_ff @(posedge clk) begin
-    if (accept && pix_tuser) begin
+    if (entry_valid && entry_first) begin
       frame_zone_width <= cfg_zone_width;
       frame_zone_height <= cfg_zone_height;
       frame_bayer <= cfg_bayer;

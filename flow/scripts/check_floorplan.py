@@ -121,25 +121,38 @@ if args.level == "stats_slice":
     check(abs(planned - 53.0) <= 1.0, f"utilization at floorplan {planned:.1f}%, target 53%")
     aspect = core.dy() / core.dx()
     check(abs(aspect - 2.0) <= 0.05, f"outline {um(core.dx(), placed):.1f} x {um(core.dy(), placed):.1f} um, 2:1 tall")
-check(reached <= 65.0, f"utilization after placement {reached:.1f}%, at most 65%")
+if args.level == "stats_slice":
+    check(reached <= 65.0, f"utilization after placement {reached:.1f}%, at most 65%")
 
-# Keep-outs around macros: no cell closer than a site row above and below
-# or 1 um beside, and none in the top's channels between slices.
+
+# Keep-outs around macros: no row, and once the cells are legal no cell,
+# closer than 1 um beside a macro or two rows above and below it.
 halo_x = int(1.0 * placed.getDbUnitsPerMicron())
 halo_y = int(0.54 * placed.getDbUnitsPerMicron())
 keep_outs = []
 for inst in macros(placed):
     box = inst.getBBox()
     keep_outs.append((inst.getName(), box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
-intruders = []
-for inst in placed.getInsts():
-    if inst.getMaster().isBlock() or not inst.isPlaced():
-        continue
-    box = inst.getBBox()
-    for name, x0, y0, x1, y1 in keep_outs:
-        if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
-            intruders.append(f"{inst.getName()} in the keep-out of {name}")
-check(not intruders, f"keep-outs: {len(intruders)} cells inside" + (f", first {intruders[0]}" if intruders else ""))
+
+
+def intrusions(boxes):
+    found = []
+    for label, box in boxes:
+        for name, x0, y0, x1, y1 in keep_outs:
+            if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
+                found.append(f"{label} in the keep-out of {name}")
+    return found
+
+
+rows = intrusions((f"row {row.getName()}", row.getBBox()) for row in placed.getRows())
+check(not rows, f"keep-outs: {len(rows)} rows inside" + (f", first {rows[0]}" if rows else ""))
+row_origins = {row.getOrigin()[1] for row in placed.getRows()}
+cells = [i for i in placed.getInsts() if not i.getMaster().isBlock() and i.isPlaced()]
+if all(i.getLocation()[1] in row_origins for i in cells):
+    inside = intrusions((i.getName(), i.getBBox()) for i in cells)
+    check(not inside, f"keep-outs: {len(inside)} legal cells inside" + (f", first {inside[0]}" if inside else ""))
+else:
+    print("note  keep-outs: cells are not legalized yet, so only the rows are held to them")
 
 # Pins and supply
 bterms = signal_bterms(placed)
@@ -172,6 +185,13 @@ if args.level == "stats_slice":
     supply = [b for b in placed.getBTerms() if b.getSigType() in ("POWER", "GROUND")]
     supply_layers = {box.getTechLayer().getName() for b in supply for p in b.getBPins() for box in p.getBoxes()}
     check(supply_layers == {limits["routing"]["top_supply_layer"]}, f"supply pins on {sorted(supply_layers)}, target {limits['routing']['top_supply_layer']}")
+    straps = set()
+    for net in placed.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for wire in net.getSWires():
+                straps |= {box.getTechLayer().getName() for box in wire.getWires() if not box.isVia()}
+    check({"M1", "M2", "M5", "M6"} <= straps and max(layer_number(layer) for layer in straps) <= 6,
+          f"supply on {sorted(straps)}: rails on M1 and M2, straps on M5 and M6, nothing above M6")
 
     # Register files: bank pairs in two tiers at the north-west corner,
     # facing across a 12 um channel.
@@ -199,17 +219,95 @@ if args.level == "stats_slice":
         check(15.0 <= corridor <= 25.0, f"corridor between register files and zone stores {corridor:.1f} um, about 20")
         check(um(core.yMax() - stores[0].getBBox().yMax(), placed) < 0.5, "zone stores: copy 0 against the north edge")
 
-# Scan: every flop a scan flop or muxed, every scan enable on scan_en
-scan_enable = placed.findNet("scan_en")
+if args.level == "stats_top":
+    edges = {
+        "west": ["pix*", "pd_*"],
+        "east": ["st_*"],
+        "south": ["ring_*", "tck", "tms", "tdi", "tdo", "trst_n", "clk", "rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"],
+    }
+    for edge, patterns in edges.items():
+        chosen = sides(patterns)
+        wrong = [b.getName() for b in chosen if bterm_edge(b, die) != edge]
+        check(not wrong, f"pins: {len(chosen) - len(wrong)} of {len(chosen)} {' '.join(patterns)} on the {edge} edge" + (f", not {wrong[:3]}" if wrong else ""))
+    listed = {b.getName() for edge in edges.values() for b in sides(edge)}
+    check(len(listed) == len(bterms), f"pins: {len(bterms) - len(listed)} ports in no group")
+
+    # Slices in a row along the north edge with plain channels between them
+    slices = sorted(macros(placed, "stats_slice"), key=lambda i: i.getBBox().xMin())
+    check(len(slices) == 4, f"slices: {len(slices)} placed")
+    if len(slices) == 4:
+        check(all(um(core.yMax() - s.getBBox().yMax(), placed) < 0.5 for s in slices), "slices: against the north edge")
+        strip_top = min(s.getBBox().yMin() for s in slices)
+        strip = um(strip_top - core.yMin(), placed)
+        check(60.0 <= strip <= 75.0, f"strip below the slices {strip:.1f} um, about 65")
+        own = [i for i in placed.getInsts() if i.getMaster().getName() != "stats_slice"]
+        strip_use = 100.0 * area(own, placed) / (um(core.dx(), placed) * strip)
+        check(strip_use <= 65.0, f"utilization of the strip after placement {strip_use:.1f}%, at most 65%")
+        for west_slice, east_slice in zip(slices, slices[1:]):
+            gap = um(east_slice.getBBox().xMin() - west_slice.getBBox().xMax(), placed)
+            check(gap <= 12.0, f"channel {west_slice.getName()} to {east_slice.getName()} {gap:.2f} um, at most 12")
+            inside = [i.getName() for i in placed.getInsts()
+                      if not i.getMaster().isBlock() and i.isPlaced()
+                      and i.getBBox().xMax() > west_slice.getBBox().xMax() and i.getBBox().xMin() < east_slice.getBBox().xMin()
+                      and i.getBBox().yMax() > strip_top]
+            check(not inside, f"channel {west_slice.getName()} to {east_slice.getName()} holds {len(inside)} cells")
+
+    # Row buffers as two facing pairs at the west end, results store east of them
+    buffers = macros(placed, "fakeram_256x64")
+    results = macros(placed, "fakeram7_256x32")
+    check(len(buffers) == 4 and len(results) == 1, f"macros: {len(buffers)} row buffers and {len(results)} results store")
+    if len(buffers) == 4 and len(results) == 1:
+        left0, left1, right0, right1 = buffers
+        for left, right in ((left0, right0), (left1, right1)):
+            check(pin_side(left) == "east" and pin_side(right) == "west" and left.getBBox().xMax() < right.getBBox().xMin(),
+                  f"row buffers: {left.getName()} and {right.getName()} face each other")
+        check(um(min(b.getBBox().xMin() for b in buffers) - core.xMin(), placed) < 0.5, "row buffers: against the west edge")
+        check(all(um(b.getBBox().yMin() - core.yMin(), placed) < 0.5 for b in buffers), "row buffers: against the south edge")
+        check(results[0].getBBox().xMin() > max(b.getBBox().xMax() for b in buffers), "results store east of the row buffers")
+        check(pin_side(results[0]) == "west", "results store pins face west, toward the fit")
+
+    # Supply: M7 straps, and M8 and M9 for the bumps
+    layers = set()
+    for net in placed.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if not box.isVia():
+                    layers.add(box.getTechLayer().getName())
+    check({"M7", "M8", "M9"} <= layers, f"supply straps on {sorted(layers)}, M7, M8 and M9 among them")
+
+# Scan: every flop a scan flop or muxed, every scan enable fed from the
+# port scan_en through buffers alone
+
+
+def source_port(net):
+    """Port that drives a net through buffers, or None."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
+
+
+enable_source = {}
 plain = []
+off_enable = []
 scan_flops = 0
 for inst in placed.getInsts():
     name = inst.getMaster().getName()
     if re.match(r"SDF[HL]x\d", name):
         scan_flops += 1
-        enable = inst.findITerm("SE").getNet()
-        if enable is None or enable.getName() != "scan_en":
-            faults.append(f"scan: {inst.getName()} SE not on scan_en")
+        net = inst.findITerm("SE").getNet()
+        if net is not None and net.getName() not in enable_source:
+            enable_source[net.getName()] = source_port(net)
+        if net is None or enable_source[net.getName()] != "scan_en":
+            off_enable.append(inst.getName())
     elif re.match(r"DFFASRHQNx1", name):
         data = inst.findITerm("D").getNet()
         drivers = [i for i in (data.getITerms() if data else []) if i.isOutputSignal()]
@@ -219,9 +317,10 @@ for inst in placed.getInsts():
             scan_flops += 1
     elif re.match(r"DFF[HL]Q", name):
         plain.append(inst.getName())
+check(not off_enable, f"scan: {len(off_enable)} scan flops with SE not fed from scan_en" + (f", first {off_enable[0]}" if off_enable else ""))
 skip = {"stats_top": "u_tap.*"}.get(args.level)
 unexpected = [name for name in plain if not (skip and fnmatch.fnmatchcase(name, skip))]
-check(scan_enable is not None and not unexpected,
+check(not unexpected,
       f"scan: {scan_flops} scan flops, {len(plain) - len(unexpected)} left off by rule, {len(unexpected)} without scan" +
       (f", first {unexpected[0]}" if unexpected else ""))
 

@@ -1,5 +1,7 @@
 # The flow's own checks on one stage database, with a deliberately bad
-# input from tests/cases/flow_checks when CASE is set
+# input from tests/cases/flow_checks when CASE is set. The database is the
+# global placement, whose cells are off their rows, so supplies are checked
+# by pin.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
@@ -14,5 +16,5 @@ if {[info exists ::env(CASE)] && [file extension $::env(CASE)] eq ".sdc"} {
 }
 check_constraints
 check_macros
-check_supplies
+check_supplies 0
 puts "flow checks passed"

@@ -15,9 +15,33 @@ proc read_constraints {sdc} {
   }
 }
 
+# check_setup passes an output that has lost its delay, so every output
+# that is not a constant must also end a timed path.
 proc check_constraints {} {
   if {![check_setup -verbose]} {
     error "check_setup found unconstrained or unclocked paths"
+  }
+  set loose {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver ne "" && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      continue
+    }
+    if {![llength [find_timing_paths -to $port -path_delay max]]} {
+      lappend loose [get_full_name $port]
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] outputs end no timed path, first: [lindex $loose 0]"
   }
 }
 
@@ -59,8 +83,9 @@ proc check_macros {} {
 }
 
 # Every supply pin is on a supply net of its kind, and each net is one
-# connected grid.
-proc check_supplies {} {
+# connected grid. Cells off their rows, as after global placement, touch no
+# rail, so the grid is left out there.
+proc check_supplies {{grid 1}} {
   set faults {}
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -76,6 +101,9 @@ proc check_supplies {} {
   }
   if {[llength $faults]} {
     error "[llength $faults] supply pins float, first: [lindex $faults 0]"
+  }
+  if {!$grid} {
+    return
   }
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {

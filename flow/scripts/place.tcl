@@ -5,15 +5,16 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 read_db $::env(RESULTS)/3_1_global.odb
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
 
-# Time the scan and BIST paths with the mission paths at the core period.
-# Hold repair then covers shift, and the scan enable gets its buffer tree,
-# which repair_design leaves out on a net held by case analysis.
+# Time the scan and BIST paths with the mission paths at the core period,
+# so that one repair covers every mode. It also gives the scan enable its
+# buffer tree, which repair_design leaves out on a net held by case analysis.
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
 unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 
 # Test mode and scan enable never change during an at-speed cycle, so their
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 

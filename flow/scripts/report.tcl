@@ -8,6 +8,15 @@ read_constraints $::env(SDC_DIR)/$::env(LEVEL)_$::env(MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1
+# (in BIST, capture and shift), which would leave every register behind a
+# clock gate untimed. The gates are open in those modes, so both pins are
+# taken as unknown here, as in mission mode.
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {[llength $gates]} {
+  set_logic_dc [get_pins -of_objects $gates -filter "name == ENA || name == SE"]
+}
+
 # Size
 set block [ord::get_db_block]
 set counts [dict create cells 0 taps 0 macros 0 SL 0 L 0 R 0]
@@ -42,5 +51,6 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -fields {fanout input_pin} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1

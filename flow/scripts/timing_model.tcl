@@ -8,6 +8,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "write one corner a session, not $::env(CORNERS)"
 }
 read_db $::env(RESULTS)/3_2_place.odb
+set ::ideal_clock_driver 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
 
 # Arcs for the scan and BIST pins too, so that the top can time every mode

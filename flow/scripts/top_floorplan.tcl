@@ -27,7 +27,9 @@ lassign [master_size fakeram7_256x32] results_width results_height
 # top's cells at the slice's density, but never less than 65 um, which the
 # slices' 1,200 south-edge pins and the pixel pipelines under them need.
 set channel 10.0
-set width [expr {4 * $slice_width + 3 * $channel}]
+# place_macro moves each slice up to one M5 track east to put its pins on
+# the tracks, so the core gets that track to spare.
+set width [expr {4 * $slice_width + 3 * $channel + 0.048}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set own {}
 foreach inst [$block getInsts] {
@@ -44,13 +46,13 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area $core
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set strip_top [expr {$ury - $slice_height}]
 
 # Slices, west to east, against the north edge
 foreach slice $slices index {0 1 2 3} {
   set x [expr {$llx + $index * ($slice_width + $channel)}]
   place_from_top $slice $x $ury R0
 }
+set strip_top [expr {[[[$block findInst [lindex $slices 0]] getBBox] yMin] / double($dbu)}]
 
 # Row buffers at the south-west corner beside the phase-detect pins, as two
 # pairs facing across a 12 um channel: left copy mirrored (pins east), right
@@ -72,8 +74,7 @@ place_from_bottom [lindex $results 0] $x $lly R0
 # memories as in the slice
 cut_rows -halo_width_x 1.0 -halo_width_y 0.54
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= round($strip_top * $dbu)} {
+  if {[[$row getBBox] yMax] > round($strip_top * $dbu)} {
     odb::dbRow_destroy $row
   }
 }

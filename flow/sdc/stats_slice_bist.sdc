@@ -5,7 +5,7 @@ source [file join $sdc_dir stats_slice_clocks.sdc]
 
 # Scan muxes and reset bypass off
 set_case_analysis 0 [get_ports test_mode]
-# Shift off
+# No scan shift
 set_case_analysis 0 [get_ports scan_en]
 # The collars follow bist_mode through the slice's own register, whose flop
 # keeps only an inverted output, so QN at 0 gives them the memory ports.

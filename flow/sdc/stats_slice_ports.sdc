@@ -1,7 +1,12 @@
 # Slice ports against the top's pipeline
 
-# Drivers and loads
+# Drivers and loads. A session that writes the slice's timing model sets
+# ::ideal_clock_driver, since write_timing_model adds the clock driver's delay
+# to every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::ideal_clock_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 3 [all_outputs]
 
 # Share of the cycle left to the top.

@@ -6,7 +6,7 @@ source [file join $sdc_dir stats_top_clocks.sdc]
 
 # Scan muxes and reset bypass off
 set_case_analysis 0 [get_ports test_mode]
-# Shift off
+# No scan shift
 set_case_analysis 0 [get_ports scan_en]
 # The collars follow the BIST controller's mode register, not a port. Its
 # flop keeps only an inverted output, so QN at 0 gives them the memories.

@@ -6,7 +6,7 @@ source [file join $sdc_dir stats_top_clocks.sdc]
 
 # Scan muxes and reset bypass off
 set_case_analysis 0 [get_ports test_mode]
-# Shift off
+# No scan shift
 set_case_analysis 0 [get_ports scan_en]
 # TAP held in reset
 set_case_analysis 0 [get_ports trst_n]

@@ -1,7 +1,7 @@
 # Top ports and the crossings between clocks
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -78,11 +78,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $core_period
 # BIST running, done and fail bits to the TAP
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $core_period
-# The crossings above have no hold relation
+# Ring request, no hold relation between the clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Ring direction back
+# Ring acknowledge, no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# TAP to core
+# BIST start, no hold relation between the clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# Core to TAP
+# BIST status, no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,69 @@
+# Statistics slice
+include = "signoff/stats_slice.limits.toml"
+design = "designs/stats_slice.json"
+
+[files]
+synth = "build/stats_slice/1_synth.v"
+odb = "build/stats_slice/6_final.odb"
+gds = "build/stats_slice/6_final.gds"
+
+# Modes, mission mode first
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/stats_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/stats_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/stats_slice_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/stats_slice_bist.sdc"]
+
+# Port budgets: 60% of the period for the top, see the ports' constraints
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# Memories, typical views only
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+# Peak window of the workload, all slices streaming with the correlator busy
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
+
+# Core reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizer hands the raw reset to the domain, and the tester holds it high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the top's synchronized core reset, synchronized again by the slice's own reset synchronizer"

@@ -1,0 +1,133 @@
+# Statistics and autofocus top, with the four slices as a hardened block
+include = "signoff/stats_top.limits.toml"
+design = "designs/stats_top.json"
+
+[files]
+synth = "build/stats_top/1_synth.v"
+odb = "build/stats_top/6_final.odb"
+gds = "build/stats_top/6_final.gds"
+
+# Modes, mission mode first
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/stats_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/stats_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/stats_top_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/stats_top_bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["flow/sdc/stats_top_tap.sdc"]
+
+# Drivers and loads of every port, and the budgets that the specification
+# leaves to us: test pins at 40% of the core period, TAP pins at 40% of TCK
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Memories, typical views only
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+# The slice, one view a corner
+[[macro]]
+name = "stats_slice"
+lef = "build/stats_slice/stats_slice.lef"
+gds = "build/stats_slice/6_final.gds"
+lib = { slow = "build/stats_slice/stats_slice_slow.lib", fast = "build/stats_slice/stats_slice_fast.lib", typical = "build/stats_slice/stats_slice_typical.lib" }
+
+# Peak window of the workload, all slices streaming with the correlator busy
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
+
+# Resets in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode each reset synchronizer hands its raw reset to the domain, and the tester holds the core and ring resets high"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+reason = "each released through a two-stage reset synchronizer of its domain; the core reset also through one in the ring node"
+
+# Ring request to the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req$_DFF_PN0_"]
+reason = "four-phase request, taken through the register block's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write*", "u_ring_node.req_addr*", "u_ring_node.req_wdata*"]
+reason = "held from before the request rises until the acknowledge is seen, and read only after the synchronized request"
+
+# Acknowledge back to the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.ack$_DFFE_PN0P_"]
+reason = "four-phase acknowledge, taken through the ring node's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.ack_status*", "u_reg_block.ack_rdata*"]
+reason = "held with the acknowledge until the request falls, and read only after the synchronized acknowledge"
+
+# BIST start from the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle*"]
+reason = "start request, high for one TCK period, taken through the controller's two-flop synchronizer"
+
+# BIST status to the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_mode$_DFFE_PN0P_", "u_mbist.bist_done*"]
+reason = "running and done flags, each taken through a two-flop synchronizer in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail*"]
+reason = "fail bits are stable while done is high, and the TAP captures them only while its synchronized done is 1"
