@@ -239,7 +239,9 @@ Phase detect
 samples. A frame has ``PD_WINDOWS`` windows (1 to 128), sampled at its
 ``pd_tuser``. Beats after the last window of a frame, and a frame that starts
 while ``CONTROL[1]`` (autofocus enable) is 0, are accepted and discarded.
-With autofocus off ``pd_tready`` stays high outside reset.
+With autofocus off ``pd_tready`` is high outside reset, except while both
+row-buffer pairs still hold rows of an earlier frame. A ``PD_WINDOWS`` of 0
+keeps no window and values above 128 count as 128.
 
 For each window, with left samples ``L`` and right samples ``R``, shift index
 ``s`` (0 to 63) stands for a displacement of ``s - 32`` samples::

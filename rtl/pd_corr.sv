@@ -1,13 +1,12 @@
-// Phase-detect correlator: sums of absolute differences of a row pair over 64 shifts, LANES
-// shifts a pass. A pass streams the left samples 32 to 991 past a window of LANES right samples
-// that moves on by one each cycle, so lane k adds |L[i] - R[i + s - 32]| for its shift s. Each
-// left sample reaches the lanes through two levels of registered copies. After the last term the
-// sums are shifted out of lane 0 to the fit while the next pass preloads its window, and the
-// next pass's first term loads its sum instead of adding to it.
+// Phase-detect correlator: sums of absolute differences of a row pair over 64 shifts.
+// Each pass streams the left samples 32 to 991 past a window of LANES right samples that moves
+// on by one a cycle, so lane k adds |L[i] - R[i + s - 32]| for its own shift s. The left sample
+// reaches the lanes through two levels of registered copies. At the end of a pass the sums shift
+// out of lane 0 to the fit while the next pass preloads, and its first term replaces the sum.
 module pd_corr
   import stats_pkg::*;
 #(
-  parameter int LANES = PD_LANES
+  parameter int LANES = PD_LANES  // 16 or 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -55,11 +54,6 @@ module pd_corr
   localparam int LEFT_BASE = PD_FIRST / 4 - LEFT_FIRST / 4;
   localparam int STEP_FIRST = LANES - 1;
 
-  initial begin
-    assert (LANES == 16 || LANES == 32)
-      else $error("pd_corr: LANES must be 16 or 32");
-  end
-
   // Pass sequencer
   logic                 sequence_active;
   logic [9:0]           sequence_time;
@@ -78,8 +72,8 @@ module pd_corr
   assign last_pass = sequence_pass == PASS_BITS'(PASSES - 1);
   assign pair_release = sequence_end & last_pass;
 
-  // A pass may start once the sums in the lanes are sure to be gone before its first term,
-  // that is when no pass is held, or one is held and its unload is running or cannot wait.
+  // A pass may start only if the lanes will be empty by its first term: no pass is held, or
+  // the one held is unloading, or the fit is ready and takes its sums as soon as they are done.
   assign next_pass_zero = sequence_active ? last_pass : (sequence_pass == '0);
   assign next_pair = pair_release ? ~read_pair : read_pair;
   assign start_allowed = (passes_held == 2'd0) | ((passes_held == 2'd1) & (unload_run | fit_ready));
@@ -216,31 +210,52 @@ module pd_corr
   // Term control, generated three cycles ahead of the difference stage
   logic       step_now;
   logic       step_first_now;
-  logic [3:0] step_valid;
-  logic [3:0] step_first;
+  logic [2:0] step_valid;
+  logic [2:0] step_first;
   logic [3:0] step_last;
   logic       term_valid;
-  logic       term_first;
   logic       term_last;
+  logic       unload_run_next;
 
   assign step_now = sequence_active & (sequence_time >= 10'(STEP_FIRST));
   assign step_first_now = sequence_active & (sequence_time == 10'(STEP_FIRST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_valid <= 4'd0;
-      step_first <= 4'd0;
+      step_valid <= 3'd0;
+      step_first <= 3'd0;
       step_last <= 4'd0;
+      term_valid <= 1'b0;
     end else begin
-      step_valid <= {step_valid[2:0], step_now};
-      step_first <= {step_first[2:0], step_first_now};
+      step_valid <= {step_valid[1:0], step_now};
+      step_first <= {step_first[1:0], step_first_now};
       step_last <= {step_last[2:0], sequence_end};
+      term_valid <= step_valid[2];
     end
   end
 
-  assign term_valid = step_valid[3];
-  assign term_first = step_first[3];
   assign term_last = step_last[3];
+
+  // The last stage of the term control and the unload flag are copied once per leaf, beside the
+  // left sample copy, because each of them selects every accumulator bit.
+  logic [LEAVES-1:0] group_valid;
+  logic [LEAVES-1:0] group_first;
+  logic [LEAVES-1:0] group_unload;
+
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_valid[leaf] <= 1'b0;
+        group_first[leaf] <= 1'b0;
+        group_unload[leaf] <= 1'b0;
+      end else begin
+        group_valid[leaf] <= step_valid[2];
+        group_first[leaf] <= step_first[2];
+        group_unload[leaf] <= unload_run_next;
+      end
+    end
+  end
 
   // Lanes
   // The stored term is |L - R| - 1 for a negative difference, and the missing one goes in as
@@ -261,7 +276,7 @@ module pd_corr
       term_negative[lane] <= difference[12];
     end
 
-    assign base = term_first ? '0 : sums[lane];
+    assign base = group_first[lane / 4] ? '0 : sums[lane];
 
     if (lane == LANES - 1) begin : g_end
       assign shifted = sums[lane];
@@ -270,9 +285,9 @@ module pd_corr
     end
 
     always_ff @(posedge clk) begin
-      if (term_valid) begin
+      if (group_valid[lane / 4]) begin
         sums[lane] <= base + SAD_BITS'(term_magnitude[lane]) + SAD_BITS'(term_negative[lane]);
-      end else if (unload_run) begin
+      end else if (group_unload[lane / 4]) begin
         sums[lane] <= shifted;
       end
     end
@@ -286,6 +301,7 @@ module pd_corr
 
   assign unload_start = ((term_valid & term_last) | unload_pending) & fit_ready & ~unload_run;
   assign unload_end = unload_run & (unload_count == LANE_BITS'(LANES - 1));
+  assign unload_run_next = unload_start | (unload_run & ~unload_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,11 +311,10 @@ module pd_corr
       unload_pass <= '0;
     end else begin
       unload_pending <= ((term_valid & term_last) | unload_pending) & ~unload_start;
+      unload_run <= unload_run_next;
       if (unload_start) begin
-        unload_run <= 1'b1;
         unload_count <= '0;
       end else if (unload_end) begin
-        unload_run <= 1'b0;
         unload_pass <= unload_pass + PASS_BITS'(1);
       end else if (unload_run) begin
         unload_count <= unload_count + LANE_BITS'(1);

@@ -79,6 +79,7 @@ module pd_fit
   logic [SAD_BITS-1:0] sad_after;
   logic [5:0]          minimum_shift;
   logic                need_after;
+  logic [SAD_BITS:0]   outer_sum;
 
   always_ff @(posedge clk_gated) begin
     if (in_valid) begin
@@ -90,6 +91,7 @@ module pd_fit
         need_after <= 1'b1;
       end else if (need_after) begin
         sad_after <= in_value;
+        outer_sum <= {1'b0, sad_before} + {1'b0, in_value};
         need_after <= 1'b0;
       end
     end
@@ -119,20 +121,26 @@ module pd_fit
   logic                numerator_negative;
   logic [SAD_BITS+1:0] denominator;
   logic                flag;
-  logic [SAD_BITS+1:0] remainder;
+  logic [SAD_BITS+2:0] partial;
   logic [7:0]          quotient;
   logic [2:0]          divide_count;
 
-  assign curvature = {1'b0, sad_before} + {1'b0, sad_after} - {sad_minimum, 1'b0};
+  // a + c is formed as c arrives, which leaves one subtraction here.
+  assign curvature = outer_sum - {sad_minimum, 1'b0};
 
   // Divider step
-  logic [SAD_BITS+2:0] remainder_doubled;
-  logic [SAD_BITS+2:0] remainder_reduced;
+  // Non-restoring: the partial remainder adds or subtracts the denominator by its own sign and
+  // is never restored. Its quotient bits equal those of restoring division, and the sign that
+  // picks the operation comes straight from a register.
+  logic                partial_negative;
+  logic [SAD_BITS+3:0] partial_next;
   logic                quotient_bit;
 
-  assign remainder_doubled = {remainder, 1'b0};
-  assign remainder_reduced = remainder_doubled - {1'b0, denominator};
-  assign quotient_bit = ~remainder_reduced[SAD_BITS+2];
+  assign partial_negative = partial[SAD_BITS+2];
+  assign partial_next = {partial, 1'b0}
+                      + ({2'b00, denominator} ^ {(SAD_BITS+4){~partial_negative}})
+                      + {{(SAD_BITS+3){1'b0}}, ~partial_negative};
+  assign quotient_bit = ~partial_next[SAD_BITS+3];
 
   // Result word
   logic [15:0] fraction;
@@ -142,6 +150,7 @@ module pd_fit
   logic        store_blocked;
   logic        store_fire;
 
+  assign flag = (minimum_shift == 6'd0) | (minimum_shift == 6'd63) | (denominator == '0);
   assign fraction = numerator_negative ? -{8'd0, quotient} : {8'd0, quotient};
   assign displacement = {{3{~minimum_shift[5]}}, minimum_shift[4:0], 8'd0} + (flag ? 16'd0 : fraction);
   assign first_window = tag_window == 7'd0;
@@ -160,13 +169,11 @@ module pd_fit
             state <= CALCULATE;
           end
         end
+        // A flagged window runs the divide too and drops the quotient, so that every window
+        // takes the same number of cycles.
         CALCULATE: begin
           divide_count <= 3'd0;
-          if ((minimum_shift == 6'd0) | (minimum_shift == 6'd63) | (curvature == '0)) begin
-            state <= STORE;
-          end else begin
-            state <= DIVIDE;
-          end
+          state <= DIVIDE;
         end
         DIVIDE: begin
           divide_count <= divide_count + 3'd1;
@@ -190,16 +197,15 @@ module pd_fit
     if (state == CALCULATE) begin
       numerator_negative <= sad_after > sad_before;
       if (sad_after > sad_before) begin
-        remainder <= {2'b00, sad_after - sad_before};
+        partial <= {3'b000, sad_after - sad_before};
       end else begin
-        remainder <= {2'b00, sad_before - sad_after};
+        partial <= {3'b000, sad_before - sad_after};
       end
       denominator <= {curvature, 1'b0};
-      flag <= (minimum_shift == 6'd0) | (minimum_shift == 6'd63) | (curvature == '0);
       quotient <= 8'd0;
     end
     if (state == DIVIDE) begin
-      remainder <= quotient_bit ? remainder_reduced[SAD_BITS+1:0] : remainder_doubled[SAD_BITS+1:0];
+      partial <= partial_next[SAD_BITS+2:0];
       quotient <= {quotient[6:0], quotient_bit};
     end
   end

@@ -1,8 +1,8 @@
-// Phase-detect input: packs row pairs from pd_* into the two row-buffer pairs.
+// Phase-detect input: writes row pairs from pd_* into the two row-buffer pairs.
 // The west-edge register and the frame's autofocus state run on the free clock, so beats of a
 // frame with autofocus off are dropped without waking the gated logic. Kept beats are counted
-// into windows of 1,024, packed four samples to a word, and written into the pair that the
-// window claimed. A full pair and its tag wait there until the correlator releases it.
+// into windows of 1,024 and packed four samples to a word into the pair that the window has
+// claimed, where the pair and its tag stay until the correlator releases them.
 module pd_input
   import stats_pkg::*;
 (
@@ -45,11 +45,16 @@ module pd_input
   localparam logic [9:0] LAST_BEAT = 10'(PD_SAMPLES - 1);
 
   // West-edge register
+  // The autofocus enable and the window count are taken with the beat that carries pd_tuser.
   logic        accept;
   logic        beat_valid;
   logic        beat_first;
+  logic        beat_on;
+  logic        frame_on;
+  logic [7:0]  beat_windows;
   logic [11:0] beat_left;
   logic [11:0] beat_right;
+  logic        beat_kept;
 
   assign accept = pd_tvalid & pd_tready;
 
@@ -57,11 +62,24 @@ module pd_input
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
+      beat_on <= 1'b0;
+      frame_on <= 1'b0;
     end else begin
       beat_valid <= accept;
       if (accept) begin
         beat_first <= pd_tuser;
+        beat_on <= pd_tuser ? af_enable : frame_on;
+        if (pd_tuser) begin
+          frame_on <= af_enable;
+        end
       end
+    end
+  end
+
+  // Values above 128 are taken as 128, the size of a results half.
+  always_ff @(posedge clk) begin
+    if (accept & pd_tuser) begin
+      beat_windows <= (pd_windows > 8'd128) ? 8'd128 : pd_windows;
     end
   end
 
@@ -72,54 +90,56 @@ module pd_input
     end
   end
 
-  // Frame enable and frame count
-  logic frame_on;
-  logic beat_kept;
+  // A kept beat requests the gated clock, so the gated logic below takes it on the next edge.
+  assign beat_kept = beat_valid & beat_on;
 
+  // Frame count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_on <= 1'b0;
       pd_count <= '0;
     end else if (beat_valid & beat_first) begin
-      frame_on <= af_enable;
       pd_count <= pd_count + 32'd1;
     end
   end
 
-  // A kept beat requests the gated clock, so the gated logic below takes it on the next edge.
-  assign beat_kept = beat_valid & (beat_first ? af_enable : frame_on);
-
   // Frame and window state
-  logic       frame_active;
-  logic       keeping;
-  logic       parity;
-  logic [7:0] frame_windows;
-  logic [7:0] window_count;
-  logic [9:0] beat_count;
+  logic        frame_active;
+  logic        keeping;
+  logic        parity;
+  logic [7:0]  frame_windows;
+  logic [7:0]  window_count;
+  logic [9:0]  beat_count;
+  logic [9:0]  beat_count_next;
   logic [15:0] frame_number;
-  logic [1:0] early_end;
-  logic       write_pair;
-  logic [1:0] claimed;
+  logic [1:0]  early_end;
+  logic        write_pair;
+  logic [1:0]  claimed;
 
-  logic [7:0] windows_limit;
-  logic       start_frame;
-  logic       store;
-  logic [9:0] store_beat;
-  logic       new_window;
-  logic       window_done;
-  logic       partial;
-  logic       abandon;
-
-  // Values above 128 are taken as 128, the size of a results half.
-  assign windows_limit = (pd_windows > 8'd128) ? 8'd128 : pd_windows;
+  logic        start_frame;
+  logic        store;
+  logic [9:0]  store_beat;
+  logic        new_window;
+  logic        window_done;
+  logic        partial;
+  logic        abandon;
 
   assign start_frame = beat_kept & beat_first;
-  assign store = (start_frame & (windows_limit != 8'd0)) | (beat_kept & ~beat_first & keeping);
+  assign store = (start_frame & (beat_windows != 8'd0)) | (beat_kept & ~beat_first & keeping);
   assign store_beat = beat_first ? 10'd0 : beat_count;
   assign new_window = store & (store_beat == 10'd0);
   assign window_done = store & (store_beat == LAST_BEAT);
   assign partial = beat_count != 10'd0;
-  assign abandon = start_frame & (windows_limit == 8'd0) & partial;
+  assign abandon = start_frame & (beat_windows == 8'd0) & partial;
+
+  // A frame that starts with no windows gives up a partly written pair.
+  always_comb begin
+    beat_count_next = beat_count;
+    if (store) begin
+      beat_count_next = store_beat + 10'd1;
+    end else if (abandon) begin
+      beat_count_next = 10'd0;
+    end
+  end
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,20 +157,16 @@ module pd_input
           early_end[parity] <= keeping;
         end
         frame_active <= 1'b1;
-        keeping <= windows_limit != 8'd0;
+        keeping <= beat_windows != 8'd0;
         parity <= ~parity;
-        frame_windows <= windows_limit;
+        frame_windows <= beat_windows;
         window_count <= 8'd0;
       end else if (window_done) begin
         keeping <= (window_count + 8'd1) < frame_windows;
         window_count <= window_count + 8'd1;
       end
 
-      if (store) begin
-        beat_count <= store_beat + 10'd1;
-      end else if (abandon) begin
-        beat_count <= 10'd0;
-      end
+      beat_count <= beat_count_next;
 
       if (window_done) begin
         write_pair <= ~write_pair;
@@ -168,7 +184,7 @@ module pd_input
   always_ff @(posedge clk_gated) begin
     if (new_window) begin
       pair_window[write_pair] <= beat_first ? 7'd0 : window_count[6:0];
-      pair_frame_windows[write_pair] <= beat_first ? windows_limit : frame_windows;
+      pair_frame_windows[write_pair] <= beat_first ? beat_windows : frame_windows;
       pair_parity[write_pair] <= beat_first ? ~parity : parity;
       pair_frame_number[write_pair] <= beat_first ? pd_count[15:0] : frame_number;
       pair_drop[write_pair] <= beat_first & early_end[~parity];
@@ -247,17 +263,7 @@ module pd_input
   // The flag is computed from the gated logic's next state, which equals its present state
   // whenever the gated clock is stopped. A beat accepted now may take the last slot of the
   // window being filled, so the slot after it needs a free pair.
-  logic [9:0] beat_count_next;
-  logic       ready_next;
-
-  always_comb begin
-    beat_count_next = beat_count;
-    if (store) begin
-      beat_count_next = store_beat + 10'd1;
-    end else if (abandon) begin
-      beat_count_next = 10'd0;
-    end
-  end
+  logic ready_next;
 
   assign ready_next = ~(claimed_next[0] & claimed_next[1])
                     | ((beat_count_next != 10'd0) & ((beat_count_next != LAST_BEAT) | ~accept));
