@@ -11,14 +11,17 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export PLATFORM_DIR
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export CORNERS = slow fast
 
 SLICE = build/stats_slice
 TOP = build/stats_top
 
 # Slice
+SLICE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SLICE_ENV = NETLIST=$(SLICE)/1_synth.v RESULTS=$(SLICE) LEVEL=stats_slice \
-	MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+	MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
 	MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
 	TEST_PORTS="test_mode scan_en" BIST_MODE_PIN="bist_mode_q*/QN"
@@ -65,16 +68,66 @@ $(SLICE)/3_place.png: $(SLICE)/3_2_place.odb flow/scripts/image_boxes.tcl flow/s
 	RESULTS=$(SLICE) STAGE=3_2_place BOXES=$(SLICE)/3_place_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(SLICE)/3_place_image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(SLICE)/3_place_boxes.tsv $@ --width 500
 
-$(SLICE)/stats_slice.lef: $(SLICE)/3_2_place.odb flow/scripts/abstract.tcl
-	$(SLICE_ENV) $(OPENROAD) flow/scripts/abstract.tcl > $(SLICE)/4_abstract.log 2>&1
+# Clock tree and routing, eight threads a run
+LAYOUT_THREADS = 8
+OPENROAD_LAYOUT = openroad -no_init -exit -threads $(LAYOUT_THREADS)
+HOLD_MARGIN = 10
+
+.PHONY: slice-cts
+slice-cts: $(SLICE)/4_cts.odb
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_3_scan.odb flow/scripts/cts.tcl
+	$(SLICE_ENV) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_KEEP_PINS="u_hist.*/wdata_in*" \
+		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(SLICE)/4_cts.log 2>&1
+
+.PHONY: slice-grt slice-route slice-final slice-gds slice-final-image slice
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_2_route.odb
+slice-final: $(SLICE)/6_final.odb
+slice-gds: $(SLICE)/6_final.gds
+slice-final-image: $(SLICE)/6_final.png
+slice: slice-gds slice-final-image
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
+	$(SLICE_ENV) HOLD_MARGIN=$(HOLD_MARGIN) TOP_ROUTING_LAYER=M6 \
+		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(SLICE)/5_1_grt.log 2>&1
+
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(SLICE)/5_2_route.log 2>&1
+
+$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb flow/scripts/final.tcl
+	$(SLICE_ENV) $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(SLICE)/6_final.log 2>&1
+
+$(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE)
+
+# The fakeram and fakeregfile macros have no layout, so their cells stay empty.
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb $(SLICE)/klayout.lyt
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=stats_slice -rd in_def=$(SLICE)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/6_gds.log 2>&1
+
+$(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts/layout_image.py
+	RESULTS=$(SLICE) STAGE=6_final BOXES=$(SLICE)/6_final_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(SLICE)/6_image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(SLICE)/6_final_boxes.tsv $@ --width 300
+
+# Hand-off views of the routed slice, which the top is built on
+.PHONY: views
+views: slice-abstract $(SLICE)/6_final.gds
+
+$(SLICE)/stats_slice.lef: $(SLICE)/6_final.odb flow/scripts/abstract.tcl
+	$(SLICE_ENV) $(OPENROAD) flow/scripts/abstract.tcl > $(SLICE)/7_abstract.log 2>&1
 
 # One corner a session
-$(SLICE)/stats_slice_%.lib: $(SLICE)/3_2_place.odb flow/scripts/timing_model.tcl flow/sdc/stats_slice_func.sdc
-	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/4_model_$*.log 2>&1
+$(SLICE)/stats_slice_%.lib: $(SLICE)/6_final.odb flow/scripts/timing_model.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc
+	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/7_model_$*.log 2>&1
+
 
 # Top
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE)/stats_slice.lef
 TOP_ENV = NETLIST=$(TOP)/1_synth.v RESULTS=$(TOP) LEVEL=stats_top \
-	MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE)/stats_slice.lef" \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib" \
 	BLOCK_LIBS="$(SLICE)/stats_slice_CORNER.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
@@ -119,6 +172,66 @@ $(TOP)/3_place.png: $(TOP)/3_2_place.odb flow/scripts/image_boxes.tcl flow/scrip
 	RESULTS=$(TOP) STAGE=3_2_place BOXES=$(TOP)/3_place_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(TOP)/3_place_image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(TOP)/3_place_boxes.tsv $@ --width 700
 
+# The platform gives M8 and M9 no resistance. These are the extraction
+# rules' values, for the supply straps there.
+TOP_LAYER_RC = M8 8.4e-3 M9 8.9e-3
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-final-image top
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top-final-image: $(TOP)/6_final.png
+top: top-gds top-final-image
+
+$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl
+	$(TOP_ENV) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
+	$(TOP_ENV) HOLD_MARGIN=$(HOLD_MARGIN) TOP_ROUTING_LAYER=M7 LAYER_RC="$(TOP_LAYER_RC)" \
+		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(TOP)/5_1_grt.log 2>&1
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl
+	$(TOP_ENV) LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(TOP)/6_final.log 2>&1
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SLICE)/6_final.gds
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=stats_top -rd in_def=$(TOP)/6_final.def \
+		-rd in_files="$(KIT_GDS) $(SLICE)/6_final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts/layout_image.py
+	RESULTS=$(TOP) STAGE=6_final BOXES=$(TOP)/6_final_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(TOP)/6_image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(TOP)/6_final_boxes.tsv $@ --width 500
+
+# Sign-off of both levels, then the project's own checks. Sign-off reads
+# the memories' Liberty without internal power, written here from the kit's.
+MEMORY_VIEWS = build/views
+MEMORY_LIBS = $(foreach name,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(MEMORY_VIEWS)/$(name).lib)
+
+$(MEMORY_LIBS) &: scripts/macro_views.py
+	$(PYTHON_EXE) scripts/macro_views.py --out $(MEMORY_VIEWS)
+
+.PHONY: signoff signoff-slice signoff-top checks
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: slice views $(MEMORY_LIBS)
+	signoff run signoff/stats_slice.toml --out build/signoff/stats_slice_full -j $(LAYOUT_THREADS)
+
+signoff-top: top $(MEMORY_LIBS)
+	signoff run signoff/stats_top.toml --out build/signoff/stats_top_full -j $(LAYOUT_THREADS)
+
+# Scan flush, reset check, flat timing and the targets that sign-off does
+# not measure
+checks:
+
 # Checks
 CHECK_FLOORPLAN = openroad -python -no_init flow/scripts/check_floorplan.py
 CASES = build/flow_cases
@@ -159,14 +272,14 @@ check-flow-cases: $(SLICE)/3_1_global.odb
 .PHONY: early-slice early-top
 early: early-slice early-top
 
-early-slice: $(SLICE)/3_1_global.odb
+early-slice: $(SLICE)/3_1_global.odb $(MEMORY_LIBS)
 	signoff run signoff/stats_slice.toml --early $(SLICE)/3_1_global.odb --out build/signoff/stats_slice_early -j $(THREADS)
 
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v $(MEMORY_LIBS)
 	signoff run signoff/stats_top.toml --early $(if $(wildcard $(TOP)/3_1_global.odb),$(TOP)/3_1_global.odb,$(TOP)/1_synth.v) \
 		--out build/signoff/stats_top_early -j $(THREADS)
 
-bench:
+bench: $(MEMORY_LIBS)
 	signoff run signoff/stats_top.toml --only lock,design,bench --out build/signoff/stats_top_bench -j $(THREADS)
 
 # Scan stitching, scan flush and the reset check

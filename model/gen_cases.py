@@ -270,9 +270,12 @@ def hist_hits():
         (0, REG_HIST, hist_value(0, 8)),
         (1, REG_ZONE, zone_value(7, 2)),
         (1, REG_HIST, hist_value(1000, 6)),
+        (1, REG_LUMA, 0x11223344),
+    ] + filter_writes(1, *WORKLOAD_FILTERS) + [
         (2, REG_ZONE, zone_value(8, 2)),
         (2, REG_HIST, hist_value(4000, 0)),
-    ]
+        (2, REG_LUMA, 0x80402010),
+    ] + filter_writes(2, (64, -32, 0, 0, 0), 4, (16, 16, 16, 16, -56), 1)
     settings = [(0, 8), (1000, 6), (4000, 0)]
 
     patterns = [
@@ -304,6 +307,8 @@ def hist_hits():
             strips = add_junk(rng, strips)
         case.add_frame(strips)
     case.notes.append("Frame 2 sets the ignored bits 15:12 of every sample.")
+    case.notes.append("Frames 1 and 2 change the luma weights and both filters, so a "
+                      "frame that takes another frame's configuration shows it.")
     return case
 
 
@@ -449,7 +454,46 @@ def frame_abort():
     return case
 
 
-CASES = [workload, hist_hits, small_zones, config_change, short_frames, frame_abort]
+def narrow_zones():
+    case = Case("narrow_zones", 64, 64,
+                "Frame 0 runs on the reset values with only CONTROL written, so it "
+                "can follow a core reset at once. Frames 1 to 3 have zones wider "
+                "than the strip allows, so their rows end inside a zone one to "
+                "three columns wide and the zones beyond the strip read zero.")
+    rng = np.random.default_rng(1007)
+    case.writes = [
+        (0, REG_CONTROL, 3),
+        (1, REG_ZONE, zone_value(9, 7)),
+        (1, REG_BAYER, 2),
+        (1, REG_HIST, hist_value(200, 7)),
+        (1, REG_LUMA, 0x20406080),
+    ] + filter_writes(1, *WORKLOAD_FILTERS) + [
+        (2, REG_ZONE, zone_value(61, 3)),
+        (2, REG_BAYER, 1),
+        (2, REG_HIST, hist_value(0, 6)),
+    ] + filter_writes(2, (64, -32, 0, 0, 0), 4, (16, 16, 16, 16, -56), 1) + [
+        (3, REG_ZONE, zone_value(31, 2)),
+        (3, REG_BAYER, 3),
+    ]
+    bayer_by_frame = [0, 2, 1, 3]
+    for frame in range(4):
+        image = scene(rng, case.height, SLICES * case.width, frame)
+        case.add_frame(split_strips(mosaic(rng, image, bayer_by_frame[frame]), case.width))
+
+    case.add_pd_frame([row_pair(rng, 9.6)], ["+9.6"], [None])
+    case.add_pd_frame([stepped_row_pair(rng, -3)], ["integer -3"],
+                      [dict(index=29, fraction=0, flag=0)])
+    case.notes.append("Frame 1 has 9 x 7 zones, so zone column 7 is column 63 alone "
+                      "and rows 56 to 63 count nowhere.")
+    case.notes.append("Frame 2 has 61 x 3 zones, so zone column 1 is columns 61 to 63, "
+                      "zone columns 2 to 7 read zero, and rows 24 to 63 count nowhere.")
+    case.notes.append("Frame 3 has 31 x 2 zones, so zone column 2 is columns 62 and 63, "
+                      "zone columns 3 to 7 read zero, and rows 16 to 63 count nowhere.")
+    return case
+
+
+CASES = [workload, hist_hits, small_zones, config_change, short_frames, frame_abort,
+         narrow_zones]
 
 
 # Output
@@ -493,11 +537,19 @@ def expected_stats(case):
             words.extend([0] * BODY_BEATS)
             continue
         assert case.height >= 8 * config.zone_height
-        assert case.width >= 8 * config.zone_width
+
+        # Zone columns that the strip reaches hold samples, and the rest read zero
+        reached = min(stats_model.ZONE_COLUMNS, -(-case.width // config.zone_width))
         for slice_index in range(SLICES):
             statistics = stats_model.frame_statistics(case.frames[frame][slice_index], config)
-            assert statistics.samples_counted.min() > 0
+            counted = statistics.samples_counted.reshape(stats_model.ZONE_ROWS,
+                                                         stats_model.ZONE_COLUMNS)
+            assert counted[:, :reached].min() > 0
             words.extend(stats_model.readout_words(statistics))
+            beyond = [8 * row + column for row in range(stats_model.ZONE_ROWS)
+                      for column in range(reached, stats_model.ZONE_COLUMNS)]
+            assert not any(statistics.hist[zone].any() for zone in beyond)
+            assert not any(stats_model.zone_word(statistics, zone) for zone in beyond)
     return words, configs
 
 

@@ -1,6 +1,8 @@
 # Statistics slice
 include = "signoff/stats_slice.limits.toml"
 design = "designs/stats_slice.json"
+# Equivalence and gate simulation need longer than the default time-outs
+patience = 2
 
 [files]
 synth = "build/stats_slice/1_synth.v"
@@ -32,17 +34,18 @@ output_ns = [0.0, 0.566]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
-# Memories, typical views only
+# Memories, typical views only, with the clock-pin energy taken out of the
+# Liberty so that each counts its power estimate alone
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 # Peak window of the workload, all slices streaming with the correlator busy

@@ -1,6 +1,8 @@
 # Statistics and autofocus top, with the four slices as a hardened block
 include = "signoff/stats_top.limits.toml"
 design = "designs/stats_top.json"
+# Equivalence and gate simulation need longer than the default time-outs
+patience = 3
 
 [files]
 synth = "build/stats_top/1_synth.v"
@@ -37,29 +39,30 @@ output_ns = [0.0, 0.377]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Memories, typical views only
+# Memories, typical views only, with the clock-pin energy taken out of the
+# Liberty so that each counts its power estimate alone
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+lib = { typical = "build/views/fakeram_256x64.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+lib = { typical = "build/views/fakeram7_256x32.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 # The slice, one view a corner
@@ -73,6 +76,69 @@ lib = { slow = "build/stats_slice/stats_slice_slow.lib", fast = "build/stats_sli
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Bumps: each rail's pads sit 50 um apart where its M8 and M9 straps cross,
+# VSS a quarter pitch off VDD in both axes. A pad is 16 um wide, so each
+# one feeds the M9 strap at three points along it.
+sources.VDD = [
+  ["M9", 19.58, 13.58], ["M9", 19.58, 19.58], ["M9", 19.58, 25.58], ["M9", 19.58, 63.58],
+  ["M9", 19.58, 69.58], ["M9", 19.58, 75.58], ["M9", 19.58, 113.58], ["M9", 19.58, 119.58],
+  ["M9", 19.58, 125.58], ["M9", 19.58, 163.58], ["M9", 19.58, 169.58], ["M9", 19.58, 175.58],
+  ["M9", 19.58, 213.58], ["M9", 19.58, 219.58], ["M9", 19.58, 225.58], ["M9", 69.58, 13.58],
+  ["M9", 69.58, 19.58], ["M9", 69.58, 25.58], ["M9", 69.58, 63.58], ["M9", 69.58, 69.58],
+  ["M9", 69.58, 75.58], ["M9", 69.58, 113.58], ["M9", 69.58, 119.58], ["M9", 69.58, 125.58],
+  ["M9", 69.58, 163.58], ["M9", 69.58, 169.58], ["M9", 69.58, 175.58], ["M9", 69.58, 213.58],
+  ["M9", 69.58, 219.58], ["M9", 69.58, 225.58], ["M9", 119.58, 13.58], ["M9", 119.58, 19.58],
+  ["M9", 119.58, 25.58], ["M9", 119.58, 63.58], ["M9", 119.58, 69.58], ["M9", 119.58, 75.58],
+  ["M9", 119.58, 113.58], ["M9", 119.58, 119.58], ["M9", 119.58, 125.58], ["M9", 119.58, 163.58],
+  ["M9", 119.58, 169.58], ["M9", 119.58, 175.58], ["M9", 119.58, 213.58], ["M9", 119.58, 219.58],
+  ["M9", 119.58, 225.58], ["M9", 169.58, 13.58], ["M9", 169.58, 19.58], ["M9", 169.58, 25.58],
+  ["M9", 169.58, 63.58], ["M9", 169.58, 69.58], ["M9", 169.58, 75.58], ["M9", 169.58, 113.58],
+  ["M9", 169.58, 119.58], ["M9", 169.58, 125.58], ["M9", 169.58, 163.58], ["M9", 169.58, 169.58],
+  ["M9", 169.58, 175.58], ["M9", 169.58, 213.58], ["M9", 169.58, 219.58], ["M9", 169.58, 225.58],
+  ["M9", 219.58, 13.58], ["M9", 219.58, 19.58], ["M9", 219.58, 25.58], ["M9", 219.58, 63.58],
+  ["M9", 219.58, 69.58], ["M9", 219.58, 75.58], ["M9", 219.58, 113.58], ["M9", 219.58, 119.58],
+  ["M9", 219.58, 125.58], ["M9", 219.58, 163.58], ["M9", 219.58, 169.58], ["M9", 219.58, 175.58],
+  ["M9", 219.58, 213.58], ["M9", 219.58, 219.58], ["M9", 219.58, 225.58], ["M9", 269.58, 13.58],
+  ["M9", 269.58, 19.58], ["M9", 269.58, 25.58], ["M9", 269.58, 63.58], ["M9", 269.58, 69.58],
+  ["M9", 269.58, 75.58], ["M9", 269.58, 113.58], ["M9", 269.58, 119.58], ["M9", 269.58, 125.58],
+  ["M9", 269.58, 163.58], ["M9", 269.58, 169.58], ["M9", 269.58, 175.58], ["M9", 269.58, 213.58],
+  ["M9", 269.58, 219.58], ["M9", 269.58, 225.58], ["M9", 319.58, 13.58], ["M9", 319.58, 19.58],
+  ["M9", 319.58, 25.58], ["M9", 319.58, 63.58], ["M9", 319.58, 69.58], ["M9", 319.58, 75.58],
+  ["M9", 319.58, 113.58], ["M9", 319.58, 119.58], ["M9", 319.58, 125.58], ["M9", 319.58, 163.58],
+  ["M9", 319.58, 169.58], ["M9", 319.58, 175.58], ["M9", 319.58, 213.58], ["M9", 319.58, 219.58],
+  ["M9", 319.58, 225.58], ["M9", 369.58, 13.58], ["M9", 369.58, 19.58], ["M9", 369.58, 25.58],
+  ["M9", 369.58, 63.58], ["M9", 369.58, 69.58], ["M9", 369.58, 75.58], ["M9", 369.58, 113.58],
+  ["M9", 369.58, 119.58], ["M9", 369.58, 125.58], ["M9", 369.58, 163.58], ["M9", 369.58, 169.58],
+  ["M9", 369.58, 175.58], ["M9", 369.58, 213.58], ["M9", 369.58, 219.58], ["M9", 369.58, 225.58],
+]
+sources.VSS = [
+  ["M9", 32.08, 26.08], ["M9", 32.08, 32.08], ["M9", 32.08, 38.08], ["M9", 32.08, 76.08],
+  ["M9", 32.08, 82.08], ["M9", 32.08, 88.08], ["M9", 32.08, 126.08], ["M9", 32.08, 132.08],
+  ["M9", 32.08, 138.08], ["M9", 32.08, 176.08], ["M9", 32.08, 182.08], ["M9", 32.08, 188.08],
+  ["M9", 32.08, 226.08], ["M9", 32.08, 232.08], ["M9", 82.08, 26.08], ["M9", 82.08, 32.08],
+  ["M9", 82.08, 38.08], ["M9", 82.08, 76.08], ["M9", 82.08, 82.08], ["M9", 82.08, 88.08],
+  ["M9", 82.08, 126.08], ["M9", 82.08, 132.08], ["M9", 82.08, 138.08], ["M9", 82.08, 176.08],
+  ["M9", 82.08, 182.08], ["M9", 82.08, 188.08], ["M9", 82.08, 226.08], ["M9", 82.08, 232.08],
+  ["M9", 132.08, 26.08], ["M9", 132.08, 32.08], ["M9", 132.08, 38.08], ["M9", 132.08, 76.08],
+  ["M9", 132.08, 82.08], ["M9", 132.08, 88.08], ["M9", 132.08, 126.08], ["M9", 132.08, 132.08],
+  ["M9", 132.08, 138.08], ["M9", 132.08, 176.08], ["M9", 132.08, 182.08], ["M9", 132.08, 188.08],
+  ["M9", 132.08, 226.08], ["M9", 132.08, 232.08], ["M9", 182.08, 26.08], ["M9", 182.08, 32.08],
+  ["M9", 182.08, 38.08], ["M9", 182.08, 76.08], ["M9", 182.08, 82.08], ["M9", 182.08, 88.08],
+  ["M9", 182.08, 126.08], ["M9", 182.08, 132.08], ["M9", 182.08, 138.08], ["M9", 182.08, 176.08],
+  ["M9", 182.08, 182.08], ["M9", 182.08, 188.08], ["M9", 182.08, 226.08], ["M9", 182.08, 232.08],
+  ["M9", 232.08, 26.08], ["M9", 232.08, 32.08], ["M9", 232.08, 38.08], ["M9", 232.08, 76.08],
+  ["M9", 232.08, 82.08], ["M9", 232.08, 88.08], ["M9", 232.08, 126.08], ["M9", 232.08, 132.08],
+  ["M9", 232.08, 138.08], ["M9", 232.08, 176.08], ["M9", 232.08, 182.08], ["M9", 232.08, 188.08],
+  ["M9", 232.08, 226.08], ["M9", 232.08, 232.08], ["M9", 282.08, 26.08], ["M9", 282.08, 32.08],
+  ["M9", 282.08, 38.08], ["M9", 282.08, 76.08], ["M9", 282.08, 82.08], ["M9", 282.08, 88.08],
+  ["M9", 282.08, 126.08], ["M9", 282.08, 132.08], ["M9", 282.08, 138.08], ["M9", 282.08, 176.08],
+  ["M9", 282.08, 182.08], ["M9", 282.08, 188.08], ["M9", 282.08, 226.08], ["M9", 282.08, 232.08],
+  ["M9", 332.08, 26.08], ["M9", 332.08, 32.08], ["M9", 332.08, 38.08], ["M9", 332.08, 76.08],
+  ["M9", 332.08, 82.08], ["M9", 332.08, 88.08], ["M9", 332.08, 126.08], ["M9", 332.08, 132.08],
+  ["M9", 332.08, 138.08], ["M9", 332.08, 176.08], ["M9", 332.08, 182.08], ["M9", 332.08, 188.08],
+  ["M9", 332.08, 226.08], ["M9", 332.08, 232.08],
+]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box_line $out macro [$master getName] [$inst getBBox] $dbu
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
     set group [lindex [split [$inst getName] .] 0]
     if {![string match u_* $group]} {
       set group top

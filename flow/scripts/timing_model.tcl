@@ -1,4 +1,4 @@
-# Liberty view of the placed slice at one corner. Each corner is written in
+# Liberty view of the routed slice at one corner. Each corner is written in
 # a session of its own: with several loaded, every view gets the slow
 # clock-to-output, which hides hold misses at the top.
 
@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 if {[llength $::env(CORNERS)] != 1} {
   error "write one corner a session, not $::env(CORNERS)"
 }
-read_db $::env(RESULTS)/3_2_place.odb
-set ::ideal_clock_driver 1
+set corner $::env(CORNERS)
+read_db $::env(RESULTS)/6_final.odb
+set ::timing_model_view 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
 
 # Arcs for the scan and BIST pins too, so that the top can time every mode
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
@@ -19,7 +22,6 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name stats_slice_$::env(CORNERS) -cell_name stats_slice \
-  $::env(RESULTS)/stats_slice_$::env(CORNERS).lib
+read_spef $::env(RESULTS)/$::env(LEVEL)_$corner.spef
+write_timing_model -library_name stats_slice_$corner -cell_name stats_slice \
+  $::env(RESULTS)/stats_slice_$corner.lib

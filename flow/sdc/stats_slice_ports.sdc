@@ -1,11 +1,10 @@
 # Slice ports against the top's pipeline
 
 # Drivers and loads. A session that writes the slice's timing model sets
-# ::ideal_clock_driver, since write_timing_model adds the clock driver's delay
-# to every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-if {![info exists ::ideal_clock_driver]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+# ::timing_model_view and leaves the drivers out, since write_timing_model
+# counts a driving cell into every arc and the top drives the pins itself.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]
 
