@@ -150,6 +150,59 @@ module stats_top (
   logic [3:0]  cfg_bpf0_shift;
   logic [39:0] cfg_bpf1_coef;
   logic [3:0]  cfg_bpf1_shift;
+
+  // Shadow values and their broadcast stage
+  logic [8:0]  shadow_zone_width;
+  logic [10:0] shadow_zone_height;
+  logic [1:0]  shadow_bayer;
+  logic [11:0] shadow_hist_offset;
+  logic [3:0]  shadow_hist_shift;
+  logic [31:0] shadow_luma_weight;
+  logic [39:0] shadow_bpf0_coef;
+  logic [3:0]  shadow_bpf0_shift;
+  logic [39:0] shadow_bpf1_coef;
+  logic [3:0]  shadow_bpf1_shift;
+  logic [8:0]  broadcast_zone_width;
+  logic [10:0] broadcast_zone_height;
+  logic [1:0]  broadcast_bayer;
+  logic [11:0] broadcast_hist_offset;
+  logic [3:0]  broadcast_hist_shift;
+  logic [31:0] broadcast_luma_weight;
+  logic [39:0] broadcast_bpf0_coef;
+  logic [3:0]  broadcast_bpf0_shift;
+  logic [39:0] broadcast_bpf1_coef;
+  logic [3:0]  broadcast_bpf1_shift;
+
+  // The configuration reaches the slices two cycles after the shadow load,
+  // in the cycle after the first frame start's tuser reaches its slice. A
+  // slice whose stream runs behind then still captures the old frame's
+  // values, however close the next frame's start on another stream.
+  always_ff @(posedge clk) begin
+    broadcast_zone_width <= shadow_zone_width;
+    broadcast_zone_height <= shadow_zone_height;
+    broadcast_bayer <= shadow_bayer;
+    broadcast_hist_offset <= shadow_hist_offset;
+    broadcast_hist_shift <= shadow_hist_shift;
+    broadcast_luma_weight <= shadow_luma_weight;
+    broadcast_bpf0_coef <= shadow_bpf0_coef;
+    broadcast_bpf0_shift <= shadow_bpf0_shift;
+    broadcast_bpf1_coef <= shadow_bpf1_coef;
+    broadcast_bpf1_shift <= shadow_bpf1_shift;
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_zone_width <= broadcast_zone_width;
+    cfg_zone_height <= broadcast_zone_height;
+    cfg_bayer <= broadcast_bayer;
+    cfg_hist_offset <= broadcast_hist_offset;
+    cfg_hist_shift <= broadcast_hist_shift;
+    cfg_luma_weight <= broadcast_luma_weight;
+    cfg_bpf0_coef <= broadcast_bpf0_coef;
+    cfg_bpf0_shift <= broadcast_bpf0_shift;
+    cfg_bpf1_coef <= broadcast_bpf1_coef;
+    cfg_bpf1_shift <= broadcast_bpf1_shift;
+  end
+
   logic        stats_enable;
   logic        af_enable;
   logic [7:0]  pd_windows;
@@ -690,16 +743,16 @@ module stats_top (
     .ack_status     (ring_ack_status),
     .ack_rdata      (ring_ack_rdata),
     .frame_start    (frame_start),
-    .cfg_zone_width (cfg_zone_width),
-    .cfg_zone_height(cfg_zone_height),
-    .cfg_bayer      (cfg_bayer),
-    .cfg_hist_offset(cfg_hist_offset),
-    .cfg_hist_shift (cfg_hist_shift),
-    .cfg_luma_weight(cfg_luma_weight),
-    .cfg_bpf0_coef  (cfg_bpf0_coef),
-    .cfg_bpf0_shift (cfg_bpf0_shift),
-    .cfg_bpf1_coef  (cfg_bpf1_coef),
-    .cfg_bpf1_shift (cfg_bpf1_shift),
+    .cfg_zone_width (shadow_zone_width),
+    .cfg_zone_height(shadow_zone_height),
+    .cfg_bayer      (shadow_bayer),
+    .cfg_hist_offset(shadow_hist_offset),
+    .cfg_hist_shift (shadow_hist_shift),
+    .cfg_luma_weight(shadow_luma_weight),
+    .cfg_bpf0_coef  (shadow_bpf0_coef),
+    .cfg_bpf0_shift (shadow_bpf0_shift),
+    .cfg_bpf1_coef  (shadow_bpf1_coef),
+    .cfg_bpf1_shift (shadow_bpf1_shift),
     .stats_enable   (stats_enable),
     .af_enable      (af_enable),
     .pd_windows     (pd_windows),
