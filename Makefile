@@ -284,3 +284,8 @@ bench: $(MEMORY_LIBS)
 
 # Scan stitching, scan flush and the reset check
 include flow/dft.mk
+
+# Checks of every landing, run by CI
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh
