@@ -216,6 +216,9 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts
 MEMORY_VIEWS = build/views
 MEMORY_LIBS = $(foreach name,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(MEMORY_VIEWS)/$(name).lib)
 
+.PHONY: memory-views
+memory-views: $(MEMORY_LIBS)
+
 $(MEMORY_LIBS) &: scripts/macro_views.py
 	$(PYTHON_EXE) scripts/macro_views.py --out $(MEMORY_VIEWS)
 

@@ -7,6 +7,7 @@ set -euo pipefail
 # The bench and the top's synthesis run beside the slice flow, which takes
 # four threads; the flow's checks then run beside the early sign-off.
 mkdir -p build/ci
+make memory-views
 echo "ci: bench and mutants"
 signoff run signoff/stats_top.toml --only lock,design,bench,mutants --out build/signoff/ci_stats_top_bench -j 4 \
   > build/ci/bench.log 2>&1 &

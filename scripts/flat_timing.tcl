@@ -41,7 +41,7 @@ foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA || 
 
 # Results. A held test enable becomes an endpoint with no path once it is
 # unknown, and is not counted.
-check_setup -unconstrained_endpoints -verbose > $report.setup
+check_setup -verbose -unconstrained_endpoints -no_clock > $report.setup
 set file [open $report.setup r]
 set unconstrained {}
 foreach line [split [read $file] "\n"] {
@@ -50,6 +50,25 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+
+# check_setup passes a port that has lost its delay while some bound, such
+# as the reset's max delay, still ends on it. Every port but the clocks
+# needs a delay of its own.
+write_sdc -no_timestamp $report.sdc
+set file [open $report.sdc r]
+set delayed [dict create]
+foreach {match names} [regexp -all -inline -line {^set_(?:input|output)_delay .*\[get_ports \{([^\}]*)\}\]} [read $file]] {
+  foreach name $names {
+    dict set delayed $name 1
+  }
+}
+close $file
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {![dict exists $delayed [get_full_name $port]]} {
+    lappend unconstrained "[get_full_name $port] (no port delay)"
+  }
+}
+
 set file [open $report.unconstrained w]
 puts $file [join $unconstrained "\n"]
 close $file

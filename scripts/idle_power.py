@@ -42,12 +42,23 @@ module activity_tb;
 endmodule
 """
 
-# The bench and the memory models are not traced. The top must not be
-# inlined into the bench, or its nets would be left out with the bench's.
-TRACE_CONTROL = """`verilator_config
-tracing_off -file "*/tb/*"
-no_inline -module "stats_top"
-"""
+# Only the design is traced. Tracing the bench stops Verilator with an
+# internal error, and tracing_off on the whole bench file drops the design
+# under it too, so the bench file is switched off around the lines that
+# instantiate the design.
+def trace_control(bench_files):
+    rules = ["`verilator_config"]
+    for path in bench_files:
+        lines = Path(path).read_text().splitlines()
+        start = next((i for i, line in enumerate(lines, 1) if re.match(r"\s*stats_top\s+dut\b", line)), None)
+        if start is None:
+            rules.append(f'tracing_off -file "{Path(path).resolve()}"')
+            continue
+        end = next(i for i, line in enumerate(lines, 1) if i > start and line.strip() == ");")
+        rules.append(f'tracing_off -file "{Path(path).resolve()}" -lines 1-{start - 1}')
+        rules.append(f'tracing_off -file "{Path(path).resolve()}" -lines {end + 1}-{len(lines)}')
+    return "\n".join(rules) + "\n"
+
 
 # The Liberty views give the clock gates no function, so they are modelled
 # here: the enable is latched while the clock is low.
@@ -121,7 +132,7 @@ def simulate(args, work):
         if not source.is_file():
             raise PowerError(f"no {source}")
     (work / "activity_tb.sv").write_text(WRAPPER)
-    (work / "trace.vlt").write_text(TRACE_CONTROL)
+    (work / "trace.vlt").write_text(trace_control(bench["files"]))
 
     # Build. Underscore names are traced too, since most cells of a
     # synthesized netlist have one. The model is compiled at -O1, which
@@ -130,7 +141,7 @@ def simulate(args, work):
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique", "--output-split", "20000",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "-fno-localize",
                "--top-module", "activity_tb", "--Mdir", str(work / "obj"), "-o", "activity", "-j", "4",
                str((work / "trace.vlt").resolve())]
     command += [str(p.resolve()) for p in cell_models(work)] + [str(p.resolve()) for p in sources]

@@ -53,6 +53,23 @@ model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch, added by the stitching after placement"
+
+# Unused input bits
+[[allow]]
+what = "unread_input"
+names = ["pix_tdata[12]", "pix_tdata[13]", "pix_tdata[14]", "pix_tdata[15]"]
+reason = "pixels are 12-bit Bayer raw in the low bits of the 16-bit stream"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_zone_width[8]", "cfg_zone_height[10]"]
+reason = "the zone counters compare against ZONE_WIDTH - 1 in 8 bits and ZONE_HEIGHT - 1 in 10 bits, which the top bit never changes within the allowed range (4 to 256 and 1 to 1,024)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -140,6 +140,12 @@ sources.VSS = [
   ["M9", 332.08, 226.08], ["M9", 332.08, 232.08],
 ]
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each chain's end and where a chain changes clock, added by the stitching after placement"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

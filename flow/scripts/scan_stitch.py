@@ -264,14 +264,22 @@ def main():
         chains.append({"index": k, "scan_in": f"scan_in[{k}]", "scan_out": f"scan_out[{k}]", "flops": ordered})
 
     # Tied outputs can share one net, which write_verilog would then show as
-    # one port assigned to another. Give every scan_out a net of its own name.
+    # one port assigned to another. Once the port buffers are removed, the
+    # port's net can also carry other constant loads (flop inputs tied low),
+    # which must not follow the chain. Give every scan_out a net of its own.
     for chain in chains:
         bterm = block.findBTerm(chain["scan_out"])
-        if bterm.getNet().getName() != bterm.getName():
-            if block.findNet(bterm.getName()) is not None:
-                raise StitchError(f"net {bterm.getName()} belongs to another port")
-            bterm.disconnect()
-            bterm.connect(odb.dbNet_create(block, bterm.getName()))
+        net = bterm.getNet()
+        loads = [t for t in net.getITerms() if t.isInputSignal()]
+        shared = net.getBTermCount() > 1 or len(loads) > 0
+        if net.getName() == bterm.getName() and shared:
+            net.rename(f"{bterm.getName()}_tie")
+        elif net.getName() == bterm.getName():
+            continue
+        elif block.findNet(bterm.getName()) is not None:
+            raise StitchError(f"net {bterm.getName()} belongs to another port")
+        bterm.disconnect()
+        bterm.connect(odb.dbNet_create(block, bterm.getName()))
 
     # Stitch
     report = []
