@@ -37,3 +37,21 @@ Each record below gives the RTL and flow it ran on.
      - not run
      - not routed
      - 376.1 x 236.0 core
+   * - `route_first <route_first.rst>`_
+     - slice
+     - final
+     - registers +28.4, scan_out -316 (func)
+     - -2,027
+     - -3.9 (FF, sign-off -5.6)
+     - 0
+     - 1 router marker
+     - 54.0%
+   * - `route_first <route_first.rst>`_
+     - top
+     - clock tree, global route failed
+     - -70.7 (slice scan_in)
+     - -300
+     - +7.4
+     - 568
+     - not routed
+     - 76%
