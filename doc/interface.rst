@@ -589,9 +589,9 @@ Resets
 Each clock domain has its own reset and can be reset alone. A reset asserts
 at once and is released through a two-stage synchronizer in its domain, so
 the logic behind a port leaves reset on the second rising edge of its clock
-after the reset port rises. The first transfer that a port takes is the one
-on the third edge. The pixel and phase-detect ports show this on their
-ready signals. The ring has no ready, so a ring message must not start before
+after the reset port rises. No port takes a transfer before the third edge.
+The pixel and phase-detect ports show when they take the first one on their
+ready signals (the phase-detect port on the fourth edge). The ring has no ready, so a ring message must not start before
 the third ``ring_clk`` edge after ``ring_rst_n`` rises, and ``tms`` must be 1
 on the first two ``tck`` edges after ``trst_n`` rises, which keeps the TAP in
 Test-Logic-Reset until it can see ``tms``.
