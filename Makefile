@@ -71,13 +71,16 @@ $(SLICE)/3_place.png: $(SLICE)/3_2_place.odb flow/scripts/image_boxes.tcl flow/s
 # Clock tree and routing, eight threads a run
 LAYOUT_THREADS = 8
 OPENROAD_LAYOUT = openroad -no_init -exit -threads $(LAYOUT_THREADS)
-HOLD_MARGIN = 10
+# Hold margins in ps. Flat timing reads hold inside a block a few ps worse
+# than the block alone, and the first routed slice missed by 5.6 ps at 10.
+SLICE_HOLD_MARGIN = 20
+TOP_HOLD_MARGIN = 15
 
 .PHONY: slice-cts
 slice-cts: $(SLICE)/4_cts.odb
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_3_scan.odb flow/scripts/cts.tcl
-	$(SLICE_ENV) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_KEEP_PINS="u_hist.*/wdata_in*" \
+	$(SLICE_ENV) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) HOLD_KEEP_PINS="u_hist.*/wdata_in*" \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(SLICE)/4_cts.log 2>&1
 
 .PHONY: slice-grt slice-route slice-final slice-gds slice-final-image slice
@@ -89,7 +92,7 @@ slice-final-image: $(SLICE)/6_final.png
 slice: slice-gds slice-final-image
 
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
-	$(SLICE_ENV) HOLD_MARGIN=$(HOLD_MARGIN) TOP_ROUTING_LAYER=M6 \
+	$(SLICE_ENV) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 \
 		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(SLICE)/5_1_grt.log 2>&1
 
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
@@ -185,11 +188,12 @@ top-gds: $(TOP)/6_final.gds
 top-final-image: $(TOP)/6_final.png
 top: top-gds top-final-image
 
-$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl
-	$(TOP_ENV) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
+$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl $(SLICE)/stats_slice_slow.lib
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt \
+		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
-	$(TOP_ENV) HOLD_MARGIN=$(HOLD_MARGIN) TOP_ROUTING_LAYER=M7 LAYER_RC="$(TOP_LAYER_RC)" \
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" \
 		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(TOP)/5_1_grt.log 2>&1
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl

@@ -137,11 +137,18 @@ write, and readout pending is set in the same cycle that it falls. The BIST
 controller waits two cycles after raising ``bist_mode`` before its first
 command, which gives the gates time to open.
 
-The gates add insertion delay and skew between the four slices, which
-at-speed capture and shift hold must absorb. The core tree at the top drives
-each slice's ``clk`` pin, the top's gates and its macros, balanced against the
-slices' own insertion delay from the slice's timing model. Skew across the
-hierarchy must stay within 100 ps in flat timing.
+The gates add insertion delay, which at-speed capture and shift hold must
+absorb. Inside a slice the tree is balanced across the root gate, and each
+SRAM hangs on a leaf buffer of its own, fed from the tree level that brings
+it nearest the registers' mean arrival. A slice's registers sit about 290 ps
+behind its ``clk`` pin at SS, which is about as deep as the top's whole
+tree. So the top drives each slice's ``clk`` pin from a spine of its own,
+with a strong buffer at the clock port and then every 40 um, and small delay
+buffers near the pins even out the four spines. The top's own tree, with its
+gates and macros, is then delayed at its root until its registers' mean
+arrival matches the slices'. The slice's mean latency is written beside its
+timing view. Skew across the hierarchy must stay within 100 ps in flat
+timing.
 
 
 Slice
@@ -358,7 +365,16 @@ ending in lockup latches, with a lockup latch wherever a top chain changes
 between ``clk`` and ``ring_clk``. Top chain k runs from ``scan_in[k]`` through
 top segment k and then slice chain k of slices 0 to 3 to ``scan_out[k]``.
 Chains are stitched by location after placement. The TAP's own flops are not
-on the chains, as usual for the controller that runs test. Clock gates take
+on the chains, as usual for the controller that runs test.
+
+A lockup latch passes its bit on the falling edge, so scan data crosses
+between the levels in the low half of the cycle. The latch at the end of a
+level's own flops is placed at the pin that it drives. Of that half cycle the
+slice keeps 200 ps for its latch, port buffer and wire to ``scan_out``, and
+the top keeps 150 ps for its latch and wire into a slice's ``scan_in``. At
+the top's ``scan_out`` ports, which sit under slice 3, the tester gets the
+half cycle less 350 ps. The same budgets hold in every mode, so the scan
+paths need no exception. Clock gates take
 ``test_mode`` on their test enable. Scan ports are declared in the RTL, with
 outputs tied low until stitching.
 

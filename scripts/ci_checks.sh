@@ -8,8 +8,8 @@ set -euo pipefail
 # four threads; the flow's checks then run beside the early sign-off.
 mkdir -p build/ci
 make memory-views
-echo "ci: bench and mutants"
-signoff run signoff/stats_top.toml --only lock,design,bench,mutants --out build/signoff/ci_stats_top_bench -j 4 \
+echo "ci: bench, coverage and mutants"
+signoff run signoff/stats_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_stats_top_bench -j 4 \
   > build/ci/bench.log 2>&1 &
 bench=$!
 
@@ -49,7 +49,7 @@ status=0
 wait "$bench" || status=$?
 tail -n 5 build/ci/bench.log
 if [ "$status" -ne 0 ]; then
-  echo "ci: bench or mutants failed" >&2
+  echo "ci: bench, coverage or mutants failed" >&2
   exit "$status"
 fi
 echo "ci: passed"

@@ -26,13 +26,19 @@ sdc = ["flow/sdc/stats_slice_capture.sdc"]
 name = "bist"
 sdc = ["flow/sdc/stats_slice_bist.sdc"]
 
-# Port budgets: 60% of the period for the top, see the ports' constraints
+# Port budgets: 60% of the period for the top, see the ports' constraints.
+# Scan outputs leave through the chain's lockup latch in the low half of the
+# cycle, so the top gets that half less 200 ps.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.566]
-output_ns = [0.0, 0.566]
+output_ns = [0.0, 0.2717]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = ["rd_valid", "rd_data*", "ready", "frame_done", "frame_abort", "bist_fail*", "bist_done"]
+output_ns = [0.0, 0.566]
 
 # Memories, typical views only, with the clock-pin energy taken out of the
 # Liberty so that each counts its power estimate alone
@@ -77,12 +83,6 @@ stage = "layout"
 reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
 
 # Core reset
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizer hands the raw reset to the domain, and the tester holds it high"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

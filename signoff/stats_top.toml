@@ -32,12 +32,18 @@ sdc = ["flow/sdc/stats_top_tap.sdc"]
 
 # Drivers and loads of every port, and the budgets that the specification
 # leaves to us: test pins at 40% of the core period, TAP pins at 40% of TCK
+# Scan outputs leave through slice 3's lockup latches in the low half of the
+# cycle, so the tester gets that half less 350 ps.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.377]
-output_ns = [0.0, 0.377]
+output_ns = [0.0, 0.1217]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = ["pix*_tready", "pd_tready", "st_tdata*", "st_tvalid", "st_tuser", "st_tlast", "ring_out_*", "tdo"]
+output_ns = [0.0, 0.377]
 
 # Memories, typical views only, with the clock-pin energy taken out of the
 # Liberty so that each counts its power estimate alone

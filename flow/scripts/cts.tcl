@@ -28,9 +28,24 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -fil
 }
 puts "cts: [llength $memory_clocks] SRAM clock pins taken off the tree"
 
+# Hardened blocks off the tree too. Their registers sit behind their own
+# tree, so each block's clock pin is hung later on a tree net that arrives
+# that much ahead of the top's registers.
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend block_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $block_clocks] block clock pins taken off the tree"
+
+# Levels balanced across the clock gate: without it the registers on the
+# free clock sat 150 ps ahead of those behind the gate.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Nets of the tree below one clock net that drive registers
 proc tree_leaves {root} {
@@ -71,11 +86,15 @@ proc driver_of {net} {
   return ""
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, driven
-# from the net above the nearest register leaf, so that it sits at the
-# registers' depth without a long wire on a shared leaf. The pins take
-# 25 fF each, hence the strong buffer.
+# Each SRAM gets a leaf buffer of its own beside its clock pins, so that no
+# register leaf carries the pins' 25 fF and a long wire. The buffer is fed
+# from the nearest register leaf's parent net, or from a net further up
+# where that brings the SRAM nearer the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 set memories [dict create]
 foreach entry $memory_clocks {
   lassign $entry iterm net_name
@@ -98,9 +117,9 @@ dict for {name entries} $memories {
       set best_distance $distance
     }
   }
-  # A leaf driven straight by a clock gate feeds the buffer itself.
   set input [[$best getInst] findITerm A]
   set parent [expr {$input eq "NULL" ? [$best getNet] : [$input getNet]}]
+
   set buffer_name "clock_leaf_[string map {. _} $name]"
   set buffer [odb::dbInst_create $block $master $buffer_name]
   set leaf_net [odb::dbNet_create $block ${buffer_name}_clock]
@@ -110,22 +129,148 @@ dict for {name entries} $memories {
   foreach entry $entries {
     [lindex $entry 0] connect $leaf_net
   }
-
-  # Beside the pins, outside the macro's keep-out; detailed placement
-  # legalizes it.
   set macro_box [[$first getInst] getBBox]
   set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set dbu [$block getDbUnitsPerMicron]
   $buffer setLocation [expr {int($x + $side * 2 * $dbu)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf" $buffer_name $name \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
+
+  # Up the tree while that brings the SRAM nearer the mean
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set clock_pin [get_full_name [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock"] 0]]
+  set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
+  set levels 0
+  while {$levels < 4} {
+    set driver [driver_of $parent]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set higher [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $higher
+    estimate_parasitics -placement
+    set trial [get_property [get_pins $clock_pin] arrival_max_rise]
+    if {abs($trial - $mean) >= abs($arrival - $mean)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent
+      break
+    }
+    set parent $higher
+    set arrival $trial
+    incr levels
+  }
+  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf, %d levels up, at %.1f ps against a mean of %.1f" \
+    $buffer_name $name [$parent getName] [expr {$best_distance / double($dbu)}] $levels $arrival $mean]
 }
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
+
+# Block clock pins. A block's registers sit its own latency behind its
+# pin, about as deep as the top's whole tree, so each block gets a buffered
+# spine of its own from the clock port, and the top's tree is delayed at
+# its root until its registers' mean matches the blocks'. Delay buffers
+# near the pins even out the spines.
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc add_stage {master name input location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[lmap value $location {expr {int($value)}}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+if {[llength $block_clocks]} {
+  set handle [open $::env(BLOCK_CLOCK)]
+  set inside [string trim [read $handle]]
+  close $handle
+  set dbu [$block getDbUnitsPerMicron]
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {[$port_box yMax] + 2 * $dbu}]
+
+  # The top tree's own loads on the port net, which the root delay goes in
+  # front of
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_loads $iterm
+    }
+  }
+
+  # Spines, a strong buffer at the port and then every 40 um
+  set pins {}
+  foreach entry $block_clocks {
+    lassign $entry iterm root_name
+    set inst_name [[$iterm getInst] getName]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set y [expr {$y - 2 * $dbu}]
+    set length [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / 40.0)))}]
+    set net $port_net
+    for {set k 0} {$k < $count} {incr k} {
+      set fraction [expr {double($k) / $count}]
+      set net [add_stage $strong "clock_spine_${inst_name}_$k" $net \
+        [list [expr {$port_x + $fraction * ($x - $port_x)}] [expr {$port_y + $fraction * ($y - $port_y)}]]]
+    }
+    $iterm connect $net
+    lappend pins [list $iterm $inst_name $net $x $y]
+  }
+  estimate_parasitics -placement
+  set latest 0
+  foreach pin $pins {
+    set latest [expr {max($latest, [pin_arrival [lindex $pin 1]/clk])}]
+  }
+
+  # Even out the spines, to the latest or later where the top's tree is
+  # already deeper than the blocks'
+  set pin_target [expr {max($latest, [mean_clock_arrival clk slow] - $inside)}]
+  foreach pin $pins {
+    lassign $pin iterm inst_name net x y
+    set arrival [pin_arrival $inst_name/clk]
+    set count 0
+    while {$pin_target - $arrival > 8 && $count < 16} {
+      $iterm disconnect
+      set net [add_stage $delay "clock_spine_${inst_name}_delay$count" $net [list $x [expr {$y - (1 + $count) * $dbu}]]]
+      $iterm connect $net
+      incr count
+      estimate_parasitics -placement
+      set arrival [pin_arrival $inst_name/clk]
+    }
+    puts [format "cts: %s clock pin at %.1f ps after %d delay buffers" $inst_name $arrival $count]
+  }
+
+  # Root delay of the top's own tree
+  set target [expr {$pin_target + $inside}]
+  set mean [mean_clock_arrival clk slow]
+  set count 0
+  set root_net $port_net
+  while {$target - $mean > 8 && $count < 24} {
+    set root_net [add_stage $delay "clock_root_delay$count" $root_net [list $port_x [expr {$port_y + (1 + $count) * $dbu}]]]
+    foreach load $tree_loads {
+      $load disconnect
+      $load connect $root_net
+    }
+    incr count
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+  }
+  puts [format "cts: blocks' registers at %.1f ps (pins %.1f, %.1f inside), top registers at %.1f after %d root delay buffers" \
+    $target $pin_target $inside $mean $count]
+  detailed_placement
+}
 
 # Time the scan and BIST paths with the mission paths at the core period,
 # so that one repair covers every mode, hold in shift included.
@@ -135,11 +280,6 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # Test mode and scan enable never change during an at-speed cycle, so their
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
-
-# Scan outputs leave through the chain's lockup latch, half a cycle after
-# the launch, and the tester strobes them at the shift rate only. Repair
-# leaves their setup alone. Sign-off times them in every mode.
-set_false_path -setup -to [get_ports scan_out*]
 
 # No hold buffer on the histogram macros' write data. Those nets close the
 # one-cycle update loop, so hold is repaired on the forwarding register and

@@ -20,6 +20,26 @@ set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# One tie cell for each tied pin, so that no tie drives a long net (one
+# cell held every asynchronous set of the slice at 10 ns of slew). This
+# comes before remove_buffers, as in the stock flow.
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        lappend ties [list [$master getName] [$mterm getName]]
+      }
+    }
+  }
+}
+foreach tie [lsort -unique $ties] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 remove_buffers
 buffer_ports
 

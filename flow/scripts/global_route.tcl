@@ -15,11 +15,6 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 
-# Scan outputs leave through the chain's lockup latch, half a cycle after
-# the launch, and the tester strobes them at the shift rate only. Repair
-# leaves their setup alone. Sign-off times them in every mode.
-set_false_path -setup -to [get_ports scan_out*]
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAYER_RC)]} {
   foreach {layer resistance} $::env(LAYER_RC) {
@@ -32,7 +27,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_macro_extension 2
+# The top keeps no extension round its macros: two gcells round each slice
+# took every track under the slices' pins (568 overflow on M6).
+set_macro_extension $::env(MACRO_EXTENSION)
 
 global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing

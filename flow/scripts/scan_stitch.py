@@ -22,6 +22,7 @@ parser.add_argument("--tolerance", type=float, default=0.02, help="allowed sprea
 args = parser.parse_args()
 
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_R"
+PORT_BUFFER_MASTER = "BUFx4_ASAP7_75t_R"
 TAP_CLOCK = "tck"
 
 
@@ -304,9 +305,17 @@ def main():
             position = (element["x"], element["y"])
             previous_element = element
 
-        # Lockup at the end of the level's own flops, then the block chains
+        # Lockup at the end of the level's own flops, then the block chains.
+        # The latch passes data on the falling edge, so it sits at the pin
+        # that it drives, where the half cycle after it is short: the first
+        # block's scan input, or else the scan output port.
         if previous_element:
-            previous = add_lockup(f"scan_lockup_{k}", previous, previous_element, records)
+            if blocks:
+                box = blocks[0][0].findITerm(chain["scan_in"]).getBBox()
+                near = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+            else:
+                near = bterm_centre(chain["scan_out"])
+            previous = add_lockup(f"scan_lockup_{k}", previous, previous_element, records, near)
         for inst, definition in blocks:
             reconnect(inst.findITerm(chain["scan_in"]), previous)
             inner = block_chain(definition, k)
@@ -358,13 +367,16 @@ def main():
           f"{sum(c['wire_um'] for c in report):.0f} um of scan wire, {len(off_chain)} flops off the chains")
 
 
-def add_lockup(name, data, after, records):
-    """Lockup latch on the clock of the flop before it, placed on that flop."""
+def add_lockup(name, data, after, records, near=None):
+    """Lockup latch on the clock of the flop before it, placed on that flop or near the given point (um)."""
     inst = odb.dbInst_create(block, db.findMaster(LOCKUP_MASTER), name)
     reconnect(inst.findITerm("D"), data)
     reconnect(inst.findITerm("CLK"), after["clock"])
-    box = block.findInst(after["instance"]).getBBox()
-    inst.setLocation(box.xMin(), box.yMin())
+    if near is None:
+        box = block.findInst(after["instance"]).getBBox()
+        inst.setLocation(box.xMin(), box.yMin())
+    else:
+        place_inside(inst, near)
     inst.setPlacementStatus("PLACED")
     records.append({"instance": name, "kind": "lockup", "domain": after["domain"]})
     return output_net(inst.findITerm("Q"), f"{name}_q")
@@ -384,14 +396,24 @@ def drive_port(port, net):
         reconnect(entry, net)
         return
 
-    # No port buffer: the chain's last cell drives the port net itself.
+    # No port buffer: one is added at the port, driven by the chain's last
+    # cell, so that the port switches through a buffer.
     if source is not None:
         source.disconnect()
-    for iterm in list(net.getITerms()):
-        if iterm.isOutputSignal():
-            reconnect(iterm, port_net)
-    if net.getITermCount() == 0 and net.getBTermCount() == 0:
-        odb.dbNet_destroy(net)
+    buffer = odb.dbInst_create(block, db.findMaster(PORT_BUFFER_MASTER), f"{port_net.getName()}_buffer".replace("[", "_").replace("]", ""))
+    reconnect(buffer.findITerm("A"), net)
+    reconnect(buffer.findITerm("Y"), port_net)
+    place_inside(buffer, bterm_centre(port))
+
+
+def place_inside(inst, point):
+    """Place an instance at a point (um), moved inside the core; detailed placement legalizes it."""
+    core = block.getCoreArea()
+    master = inst.getMaster()
+    x = min(max(int(point[0] * dbu), core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(int(point[1] * dbu), core.yMin()), core.yMax() - master.getHeight())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
 
 
 def remove_dead_ties():

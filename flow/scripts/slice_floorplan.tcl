@@ -36,22 +36,23 @@ if {[llength $register_files] != 4 || [llength $zone_stores] != 2} {
 # Place the six macros against the north-west and north-east corners of
 # the core given as llx lly urx ury.
 proc place_slice_macros {core} {
-  global register_files zone_stores channel
+  global register_files zone_stores channel stack_gap
   lassign $core llx lly urx ury
   lassign [master_size fakeregfile_128x64] file_width file_height
   lassign [master_size fakeram7_64x256] store_width store_height
 
   # Register files: bank 0 above bank 1, copy 0 mirrored on the west so
-  # that both copies face the bank's channel.
+  # that both copies face the bank's channel. Stacked macros stand a gap
+  # apart: abutting zone stores left an M4 spacing fault between their pins.
   foreach {copy0 copy1} $register_files tier {1 2} {
-    set top [expr {$ury - ($tier - 1) * $file_height}]
+    set top [expr {$ury - ($tier - 1) * ($file_height + $stack_gap)}]
     place_from_top $copy0 $llx $top MY
     place_from_top $copy1 [expr {$llx + $file_width + $channel}] $top R0
   }
 
   # Zone stores: stacked on the east edge, pins west toward the corridor.
   foreach store $zone_stores tier {1 2} {
-    set top [expr {$ury - ($tier - 1) * $store_height}]
+    set top [expr {$ury - ($tier - 1) * ($store_height + $stack_gap)}]
     place_from_top $store [expr {$urx - $store_width}] $top R0
   }
 }
@@ -59,6 +60,7 @@ proc place_slice_macros {core} {
 # Outline: 2:1 tall at the target utilization, taps included. The first
 # pass measures the taps, the second sizes the core with them.
 set channel 12.0
+set stack_gap 1.08
 set tap_area 0.0
 foreach pass {1 2} {
   set filled [expr {[area_um2 $cells] + [area_um2 $macros] + $tap_area}]

@@ -25,3 +25,8 @@ set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 read_spef $::env(RESULTS)/$::env(LEVEL)_$corner.spef
 write_timing_model -library_name stats_slice_$corner -cell_name stats_slice \
   $::env(RESULTS)/stats_slice_$corner.lib
+
+# Mean clock arrival at the registers, which the top's tree is balanced to
+set file [open $::env(RESULTS)/stats_slice_${corner}_clock.txt w]
+puts $file [format "%.1f" [mean_clock_arrival clk]]
+close $file

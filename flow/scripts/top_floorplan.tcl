@@ -94,10 +94,11 @@ puts [format "floorplan: core %.2f x %.2f um, strip %.2f um, own cells %.0f um2"
 set pin_pitch 0.192
 set west [ports_of {pix0_* pix1_* pix2_* pix3_* pd_*}]
 set east [ports_of {st_*}]
-set south_west [ports_of {test_mode scan_en scan_in* scan_out* tck tms tdi tdo trst_n}]
+set south_west [ports_of {test_mode scan_en scan_in* tck tms tdi tdo trst_n}]
+set scan_outputs [ports_of {scan_out*}]
 set south_centre [ports_of {rst_n clk ring_clk ring_rst_n}]
 set south_east [ports_of {ring_in_* ring_out_*}]
-check_all_placed [concat $west $east $south_west $south_centre $south_east]
+check_all_placed [concat $west $east $south_west $south_centre $south_east $scan_outputs]
 
 set y [expr {$strip_top - 2.0}]
 foreach name $west {
@@ -122,6 +123,16 @@ foreach name $south_centre {
 }
 set x [expr {$centre + 2.0}]
 foreach name $south_east {
+  place_edge_pin $name south $x
+  set x [expr {$x + $pin_pitch}]
+}
+
+# Scan outputs under slice 3's own, since they leave half a cycle after the
+# launch through the slice's lockup latches.
+set last_slice [$block findInst [lindex $slices end]]
+set slice_pin [[[$last_slice getMaster] findMTerm "scan_out\[0\]"] getBBox]
+set x [expr {([[$last_slice getBBox] xMin] + [$slice_pin xMin]) / double($dbu)}]
+foreach name $scan_outputs {
   place_edge_pin $name south $x
   set x [expr {$x + $pin_pitch}]
 }

@@ -42,10 +42,22 @@ set_input_delay {*}$outside -min 0 [get_ports {bist_mode bist_valid bist_write b
 set_output_delay {*}$outside -max $top_share [get_ports {bist_fail* bist_done}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_fail* bist_done}]
 
-# Scan
-set_input_delay {*}$outside -max $top_share [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
+# Scan. Test mode and scan enable come from the top's ports with the usual
+# share.
+set_input_delay {*}$outside -max $top_share [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+
+# Every chain ends in a lockup latch on the falling edge, in this slice and
+# at the top, so scan data crosses between the levels in the low half of the
+# cycle. Out of this slice, the latch, the port buffer and the wire to the
+# pin keep 200 ps after the falling edge and the top the rest of the half
+# cycle. Into this slice, the top's latch and wire take 150 ps after the
+# falling edge and this slice the rest of the cycle.
+set scan_keep 200
+set scan_top 150
+set_input_delay {*}$outside -max [expr {0.5 * $core_period + $scan_top}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.5 * $core_period - $scan_keep}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Core reset. The slice synchronizes the top's reset again, so its release

@@ -46,7 +46,11 @@ set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 set test_share [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $test_share [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core_outside -max $test_share [get_ports scan_out*]
+# Each chain ends in slice 3's lockup latch, which passes the last bit on
+# the falling edge. The slice keeps 200 ps after that edge, the wire to the
+# south edge and the port buffer 150 ps, and the tester the rest of the half
+# cycle.
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period - 350}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Resets. Each is asserted asynchronously and released through a reset
