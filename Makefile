@@ -292,6 +292,7 @@ bench: $(MEMORY_LIBS)
 # Scan stitching, scan flush and the reset check
 include flow/dft.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Checks of every landing, run by CI
 .PHONY: ci

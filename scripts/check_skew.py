@@ -29,12 +29,14 @@ def session(corner, args, work):
     except subprocess.TimeoutExpired:
         raise SkewError(f"{corner}: timed out after {SESSION_SECONDS} s")
     (work / f"{corner}.log").write_text(result.stdout + result.stderr)
-    match = re.search(r"^skew (tree|no_tree) (\S+) (\d+)$", result.stdout, re.M)
+    match = re.search(r"^skew (tree|no_tree) (\S+) (\d+)(?: partial (\d+))?$", result.stdout, re.M)
     if result.returncode != 0 or match is None:
         errors = re.findall(r"^Error.*$", result.stdout + result.stderr, re.M)
         raise SkewError(f"{corner}: {errors[0] if errors else 'no result, see ' + str(work / corner) + '.log'}")
     if match.group(1) == "no_tree":
         return {"tree": False, "net": match.group(2), "fanout": int(match.group(3))}
+    if match.group(4) is None:
+        raise SkewError(f"{corner}: no count of partly annotated nets, see {work / corner}.log")
 
     sinks = []
     with open(f"{report}.tsv") as handle:
@@ -60,7 +62,7 @@ def session(corner, args, work):
         if source is None or target is None:
             raise SkewError(f"{corner}: cannot read {report}.{check}")
         pairs[check] = (float(source.group(1)) + float(target.group(1)), source.group(2), target.group(2))
-    return {"tree": True, "sinks": sinks, "pairs": pairs}
+    return {"tree": True, "sinks": sinks, "pairs": pairs, "partial": int(match.group(4))}
 
 
 def main():
@@ -77,11 +79,11 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     lines = ["Core clock skew of stats_top with four stats_slice netlists, timed flat", ""]
 
-    def finish(verdict):
+    def finish(verdict, status=1):
         lines.append(verdict)
         Path(args.report).write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
-        return 0 if verdict.startswith("PASS") else 1
+        return 0 if verdict.startswith("PASS") else status
 
     try:
         for prefix in (args.slice_views, args.top_views):
@@ -91,7 +93,7 @@ def main():
         with ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
             results = dict(zip(args.corners, pool.map(lambda corner: session(corner, args, work), args.corners)))
     except (SkewError, OSError) as error:
-        return finish(f"FAIL skew cannot be measured: {error}")
+        return finish(f"FAIL skew cannot be measured: {error}", 2)
 
     missing = [(corner, result) for corner, result in results.items() if not result["tree"]]
     if missing:
@@ -99,7 +101,7 @@ def main():
         lines.append(f"Net {result['net']} drives {result['fanout']} clock pins directly.")
         lines.append("")
         return finish(f"FAIL skew cannot be measured: no clock tree is built ({result['net']} "
-                      f"drives {result['fanout']} clock pins)")
+                      f"drives {result['fanout']} clock pins)", 2)
 
     estimated = any("parasitics estimated" in Path(p + ".txt").read_text()
                     for p in (args.slice_views, args.top_views))
@@ -112,7 +114,7 @@ def main():
         for group in GROUPS:
             late = [s[2] for s in sinks if s[1] == group]
             if not late:
-                return finish(f"FAIL skew cannot be measured: no sinks of clk in {group} at {corner}")
+                return finish(f"FAIL skew cannot be measured: no sinks of clk in {group} at {corner}", 2)
             lines.append(f"{corner:<8}{group:<10}{len(late):>7}{min(late):>10.1f}{max(late):>9.1f}"
                          f"{max(late) - min(late):>9.1f}")
         late = [s[2] for s in sinks]
@@ -130,9 +132,14 @@ def main():
         lines.append("Parasitics are estimated from placement, so these figures are an estimate.")
     lines.append("")
 
+    partial = max(result["partial"] for result in results.values())
+    if partial:
+        lines.append(f"The SPEF covers {partial} driven nets only in part, listed in {work}/CORNER.parasitics.")
+        lines.append("")
     worst = max(spreads, key=spreads.get)
-    verdict = "PASS" if spreads[worst] <= args.limit else "FAIL"
-    return finish(f"{verdict} skew: clock arrival spread {spreads[worst]:.1f} ps at {worst}, limit {args.limit:g} ps")
+    verdict = "PASS" if spreads[worst] <= args.limit and not partial else "FAIL"
+    return finish(f"{verdict} skew: clock arrival spread {spreads[worst]:.1f} ps at {worst}, limit {args.limit:g} ps"
+                  + (f", with {partial} nets short of parasitics" if partial else ""))
 
 
 if __name__ == "__main__":

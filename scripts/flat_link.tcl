@@ -53,3 +53,16 @@ proc clock_tree_state {} {
   }
   return [list [expr {$largest <= 200}] $widest $largest]
 }
+
+# Drivers whose nets the SPEF covers only in part, which happens where a net
+# has the name of an instance. The list goes to the given file.
+proc partial_parasitics {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> count]} {
+    error "cannot read the parasitic annotation report $file"
+  }
+  return $count
+}

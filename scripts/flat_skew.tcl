@@ -39,4 +39,4 @@ close $file
 
 report_clock_skew -setup -digits 1 > $report.setup
 report_clock_skew -hold -digits 1 > $report.hold
-puts "skew tree $widest $largest"
+puts "skew tree $widest $largest partial [partial_parasitics $report.parasitics]"

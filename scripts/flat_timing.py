@@ -14,7 +14,7 @@ SESSION_SECONDS = 1200
 
 RESULT = re.compile(
     r"^flat (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) "
-    r"setup_slack (\S+) hold_slack (\S+) unconstrained (\d+) clocks (\S+) widest (\d+)$", re.M)
+    r"setup_slack (\S+) hold_slack (\S+) unconstrained (\d+) partial (\d+) clocks (\S+) widest (\d+)$", re.M)
 
 
 def session(mode, corner, args, work):
@@ -63,11 +63,11 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     lines = ["Flat timing of stats_top with four stats_slice netlists", ""]
 
-    def finish(verdict):
+    def finish(verdict, status=1):
         lines.append(verdict)
         Path(args.report).write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
-        return 0 if verdict.startswith("PASS") else 1
+        return 0 if verdict.startswith("PASS") else status
 
     try:
         kinds = {level: parasitics(prefix) for level, prefix in
@@ -77,7 +77,7 @@ def main():
                 if not Path(prefix + extension).is_file():
                     raise FileNotFoundError(f"no {prefix}{extension}")
     except (OSError, ValueError) as error:
-        return finish(f"FAIL flat timing cannot run: {error}")
+        return finish(f"FAIL flat timing cannot run: {error}", 2)
 
     runs = [(mode, corner) for corner in args.corners for mode in args.modes]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -86,7 +86,7 @@ def main():
     lines.append(f"Parasitics: slice {kinds['stats_slice']}, top {kinds['stats_top']}.")
     lines.append("")
     lines.append(f"{'mode':<9}{'corner':<7}{'setup WNS':>10}{'setup TNS':>11}{'hold WNS':>10}{'hold TNS':>10}"
-                 f"{'worst setup':>13}{'worst hold':>12}{'unconstr.':>11}  clocks")
+                 f"{'worst setup':>13}{'worst hold':>12}{'unconstr.':>11}{'partial':>9}  clocks")
     failed = []
     broken = []
     clocks = set()
@@ -95,15 +95,17 @@ def main():
             lines.append(f"{mode:<9}{corner:<7}  cannot run: {error}")
             broken.append(f"{mode}/{corner}")
             continue
-        _, _, setup_wns, setup_tns, hold_wns, hold_tns, setup_slack, hold_slack, unconstrained, clock, _ = figures
+        _, _, setup_wns, setup_tns, hold_wns, hold_tns, setup_slack, hold_slack, unconstrained, partial, clock, _ = figures
         clocks.add(clock)
         lines.append(f"{mode:<9}{corner:<7}{float(setup_wns):>10.1f}{float(setup_tns):>11.1f}{float(hold_wns):>10.1f}"
-                     f"{float(hold_tns):>10.1f}{float(setup_slack):>13.1f}{float(hold_slack):>12.1f}{int(unconstrained):>11}  {clock}")
-        if float(setup_slack) < 0 or float(hold_slack) < 0 or int(unconstrained) > 0:
+                     f"{float(hold_tns):>10.1f}{float(setup_slack):>13.1f}{float(hold_slack):>12.1f}{int(unconstrained):>11}"
+                     f"{int(partial):>9}  {clock}")
+        if float(setup_slack) < 0 or float(hold_slack) < 0 or int(unconstrained) > 0 or int(partial) > 0:
             failed.append(f"{mode}/{corner}")
     lines.append("")
-    lines.append("Times in ps. Worst paths and unconstrained endpoints are in the "
-                 f"MODE_CORNER.max, .min and .unconstrained files under {work}.")
+    lines.append("Times in ps. Partial counts the drivers whose nets the SPEF covers only in part. Worst paths, "
+                 f"unconstrained endpoints and those drivers are in MODE_CORNER.max, .min, .unconstrained and "
+                 f".parasitics under {work}.")
 
     estimate = []
     if "estimated" in kinds.values():
@@ -116,7 +118,7 @@ def main():
 
     qualifier = f" (estimate: {', '.join(estimate)})" if estimate else ""
     if broken:
-        return finish(f"FAIL flat timing: {len(broken)} of {len(runs)} sessions could not run ({', '.join(broken)})")
+        return finish(f"FAIL flat timing: {len(broken)} of {len(runs)} sessions could not run ({', '.join(broken)})", 2)
     worst_setup = min(float(r[2][6]) for r in results)
     worst_hold = min(float(r[2][7]) for r in results)
     verdict = "FAIL" if failed else "PASS"

@@ -76,6 +76,8 @@ close $file
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report.max
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 > $report.min
 
+set partial [partial_parasitics $report.parasitics]
+
 set ps 1e12
 set setup_wns [expr {min(0.0, [sta::worst_slack_cmd max]) * $ps}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * $ps}]
@@ -84,5 +86,5 @@ set hold_tns [expr {[sta::total_negative_slack_cmd min] * $ps}]
 set worst_setup [expr {[sta::worst_slack_cmd max] * $ps}]
 set worst_hold [expr {[sta::worst_slack_cmd min] * $ps}]
 
-puts [format "flat %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f setup_slack %.1f hold_slack %.1f unconstrained %d clocks %s widest %d" \
-  $mode $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $worst_setup $worst_hold [llength $unconstrained] $clocks $largest]
+puts [format "flat %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f setup_slack %.1f hold_slack %.1f unconstrained %d partial %d clocks %s widest %d" \
+  $mode $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $worst_setup $worst_hold [llength $unconstrained] $partial $clocks $largest]

@@ -26,8 +26,8 @@ if {$routed} {
   estimate_parasitics -placement -spef_file $::env(OUTPUT).spef
 }
 
-# Taps and fill have no function and no Liberty arcs.
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
+# Taps, fill and decap have no function and no Liberty view.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUTPUT).v
 
 set file [open $::env(OUTPUT).txt w]
 puts $file "database $::env(DATABASE)"

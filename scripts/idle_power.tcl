@@ -9,13 +9,22 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_sdc flow/sdc/stats_top_func.sdc
+set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
 if {$built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Before the tree a root gate drives thousands of clock pins through a
+  # slew of some 15 ns, and sta caps a pin's activity at one transition a
+  # slew, a thirtieth of the clock. The gates' outputs and the clock pins
+  # take 20 ps instead, about the mean that the tree gives them.
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_assigned_transition 20 [concat [all_registers -clock_pins] \
+    [get_pins -of_objects $memories -filter "direction == input && lib_pin_name =~ *clk"] \
+    [get_pins -of_objects $gates -filter "direction == output"]]
 }
 
 read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
 report_power -digits 6 > $report.txt
-set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
 report_power -instances $memories -digits 6 >> $report.txt
 
 # Memories are the Macro group, and the rest is standard cells.
@@ -42,7 +51,7 @@ foreach cell [concat $memories [get_cells -filter "ref_name == stats_slice" *]] 
   dict set other [get_full_name $cell] 1
 }
 set pins 0
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   if {![dict exists $other [get_full_name $cell]]} {
     incr pins [llength [get_pins -of_objects $cell]]
   }

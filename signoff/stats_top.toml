@@ -152,18 +152,39 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each chain's end and where a chain changes clock, added by the stitching after placement"
 
+# Unused input bits
+[[allow]]
+what = "unread_input"
+names = ["pix0_tdata[12]", "pix0_tdata[13]", "pix0_tdata[14]", "pix0_tdata[15]",
+         "pix1_tdata[12]", "pix1_tdata[13]", "pix1_tdata[14]", "pix1_tdata[15]",
+         "pix2_tdata[12]", "pix2_tdata[13]", "pix2_tdata[14]", "pix2_tdata[15]",
+         "pix3_tdata[12]", "pix3_tdata[13]", "pix3_tdata[14]", "pix3_tdata[15]"]
+reason = "pixels are 12-bit Bayer raw in the low bits of each 16-bit stream"
+
+[[allow]]
+what = "unread_input"
+names = ["pd_tdata[12]", "pd_tdata[13]", "pd_tdata[14]", "pd_tdata[15]",
+         "pd_tdata[28]", "pd_tdata[29]", "pd_tdata[30]", "pd_tdata[31]"]
+reason = "the phase-detect samples are 12 bits, left in bits 11:0 and right in bits 27:16"
+
+[[allow]]
+what = "unread_input"
+names = ["pd_tlast"]
+reason = "a row pair is counted by beats, 1,024 to a window, so the stream's end marker carries nothing new"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
+reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement, through the slices' scan pins, which the RTL ties low"
 
-# Resets in the test modes
+# TAP reset in the test modes. The tester holds the core and ring resets
+# high there, so only trst_n crosses.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "trst_n"]
+from = ["trst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode each reset synchronizer hands its raw reset to the domain, and the tester holds the core and ring resets high"
+reason = "in test mode the TAP's reset synchronizer hands the raw trst_n to the TAP's flops, which are off the chains, and the tester releases it before any TCK edge"
 
 # Resets
 [[crossing]]

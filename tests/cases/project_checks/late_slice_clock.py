@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the top's flat views with slice 2's clock pin behind four buffers.
+"""Copy of the top's flat views with slice 2's clock pin behind eight buffers.
 
 Arguments: the views to read and the views to write, both without extension.
 """
@@ -18,9 +18,9 @@ if clock is None:
     sys.exit("no clk connection of u_slice2 found")
 net = clock.group(1)
 
-chain = [net] + [f"late_clock_{k}" for k in range(4)]
+chain = [net] + [f"late_clock_{k}" for k in range(8)]
 cells = "".join(f" BUFx2_ASAP7_75t_R late_clock_buffer_{k} (.A({chain[k]}), .Y({chain[k + 1]}));\n"
-                for k in range(4))
+                for k in range(8))
 wires = "".join(f" wire {name};\n" for name in chain[1:])
 start, end = instance.span(1)
 connections = text[start:end].replace(clock.group(0), f".clk({chain[-1]})")
@@ -30,4 +30,4 @@ text = re.sub(r"^endmodule", wires + cells + "endmodule", text, count=1, flags=r
 Path(f"{target}.v").write_text(text)
 shutil.copy(f"{source}.spef", f"{target}.spef")
 shutil.copy(f"{source}.txt", f"{target}.txt")
-print(f"u_slice2 clk moved from {net} to {chain[-1]} behind four BUFx2")
+print(f"u_slice2 clk moved from {net} to {chain[-1]} behind eight BUFx2")
