@@ -189,7 +189,7 @@ top-final-image: $(TOP)/6_final.png
 top: top-gds top-final-image
 
 $(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl $(SLICE)/stats_slice_slow.lib
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt \
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl

@@ -47,6 +47,40 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# Tree buffers go to the centre of their sinks where they ended up more
+# than 20 um from it. One leaf buffer of the top sat 70 um from its seven
+# flops, which saw 86 ps of clock slew at TT.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
+      set sum_x [expr {$sum_x + $sink_x}]
+      set sum_y [expr {$sum_y + $sink_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 20 * $dbu} {
+    $inst setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    incr moved
+  }
+}
+detailed_placement
+puts "cts: $moved tree buffers moved to their sinks' centre"
+
 # Nets of the tree below one clock net that drive registers
 proc tree_leaves {root} {
   set leaves {}
@@ -85,6 +119,75 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# At the top, clock gates whose registers arrive late move up the tree,
+# one buffer level at a time, while that brings their registers nearer the
+# mean. The tree builder balanced the streamer's gate (1,654 registers)
+# about 100 ps behind the other registers. The slice's one gate holds
+# nearly all its registers and is left where the tree builder put it.
+proc gated_mean {net} {
+  set sum 0.0
+  set count 0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {![$master isBlock]} {
+        set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_input [$inst findITerm CLK]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [$clock_input getNet] eq "NULL"} {
+    continue
+  }
+  set excess [expr {[gated_mean $gated] - [mean_clock_arrival clk slow]}]
+  set levels 0
+  while {$excess > 20 && $levels < 8} {
+    set source [driver_of [$clock_input getNet]]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set current [$clock_input getNet]
+    set higher [[[$source getInst] findITerm A] getNet]
+    $clock_input disconnect
+    $clock_input connect $higher
+    estimate_parasitics -placement
+    set trial [expr {[gated_mean $gated] - [mean_clock_arrival clk slow]}]
+    if {abs($trial) >= abs($excess)} {
+      $clock_input disconnect
+      $clock_input connect $current
+      break
+    }
+    set excess $trial
+    incr levels
+  }
+  puts [format "cts: %s %d levels up, its registers %.1f ps from the mean" [$inst getName] $levels $excess]
+}
+estimate_parasitics -placement
 
 # Each SRAM gets a leaf buffer of its own beside its clock pins, so that no
 # register leaf carries the pins' 25 fF and a long wire. The buffer is fed
@@ -129,9 +232,12 @@ dict for {name entries} $memories {
   foreach entry $entries {
     [lindex $entry 0] connect $leaf_net
   }
+  # Six um out from the pins, clear of the rows' ends at the macro's
+  # keep-out, where the rails are fed from one side only. At 2 um the
+  # slice's worst static drop (0.51%) was at these buffers.
   set macro_box [[$first getInst] getBBox]
   set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {int($x + $side * 2 * $dbu)}] [expr {int($y)}]
+  $buffer setLocation [expr {int($x + $side * 6 * $dbu)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
 
   # Up the tree while that brings the SRAM nearer the mean

@@ -38,7 +38,10 @@ report_worst_slack -min -digits 1
 
 # Repair on the routed estimate
 global_route -start_incremental
-repair_design
+# Margins for the extracted wires, which read slews up to 40% above this
+# estimate on the configuration broadcast, and a buffer every 100 um on
+# the long nets under the slices
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 detailed_placement
