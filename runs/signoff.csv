@@ -1,0 +1,21 @@
+name,figure,value
+stats_slice,bench_cycles,24393
+stats_slice,bench_idle_end_ns,17182.9
+stats_slice,bench_idle_start_ns,15296.9
+stats_slice,bench_pd_row_cycles,1982
+stats_slice,bench_peak_end_ns,8519.53
+stats_slice,bench_peak_start_ns,4660.78
+stats_slice,bench_pixel_stall_cycles,0
+stats_slice,cell_area_um2,3506.52
+stats_slice,core_area_um2,14183.7
+stats_slice,die_area_um2,14734.1
+stats_slice,excepted_endpoints,12
+stats_slice,exceptions,14
+stats_slice,hold_slack_ns,0.006025
+stats_slice,max_delays_ns,10.9434
+stats_slice,period_ns,0.9434
+stats_slice,power_mw,28.0207
+stats_slice,setup_slack_ns,0.02638
+stats_slice,synth_cells,23072
+stats_slice,timed_endpoints,27177
+stats_slice,wire_length_um,166221
