@@ -140,15 +140,16 @@ command, which gives the gates time to open.
 The gates add insertion delay, which at-speed capture and shift hold must
 absorb. Inside a slice the tree is balanced across the root gate, and each
 SRAM hangs on a leaf buffer of its own, fed from the tree level that brings
-it nearest the registers' mean arrival. A slice's registers sit about 290 ps
-behind its ``clk`` pin at SS, which is about as deep as the top's whole
+it nearest the registers' mean arrival. A slice's registers sit about
+220 ps behind its ``clk`` pin at SS, nearly as deep as the top's whole
 tree. So the top drives each slice's ``clk`` pin from a spine of its own,
-with a strong buffer at the clock port and then every 40 um, and small delay
-buffers near the pins even out the four spines. The top's own tree, with its
-gates and macros, is then delayed at its root until its registers' mean
-arrival matches the slices'. The slice's mean latency is written beside its
-timing view. Skew across the hierarchy must stay within 100 ps in flat
-timing.
+with a strong buffer at the clock port and then every 40 um, and small
+delay buffers near the pins even out the four spines. The top's own tree,
+with its gates and macros, is then delayed at its root until its
+registers' mean arrival matches the slices'. A top gate whose registers
+still arrive late is moved up its tree while that brings them nearer the
+mean. The slice's mean latency is written beside its timing view. Skew
+across the hierarchy must stay within 100 ps in flat timing.
 
 
 Slice

@@ -5,7 +5,11 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV (10%
 on the macros), 28 ps setup and 8 ps hold uncertainty, scan flops and clock
 gates in. Before the clock tree, clocks are ideal and hold is unrepaired.
-Each record below gives the RTL and flow it ran on.
+Each record below gives the RTL and flow it ran on. runs/signoff.csv holds
+the figures of the last recorded sign-off of each level, written by
+``signoff run ... --record``. The RTL is frozen at
+commit 894ff21, which every run of `route_second <route_second.rst>`_ used;
+a later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -54,4 +58,58 @@ Each record below gives the RTL and flow it ran on.
      - +7.4
      - 568
      - not routed
+     - 76%
+   * - `route_second <route_second.rst>`_, build A
+     - slice
+     - sign-off
+     - +22.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 55%
+   * - `route_second <route_second.rst>`_, build B
+     - slice
+     - sign-off
+     - +23.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55%
+   * - `route_second <route_second.rst>`_, build C
+     - slice
+     - sign-off
+     - +26.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 55.0%, 3,507 um2 of cells
+   * - `route_second <route_second.rst>`_, trial
+     - top
+     - global route on placed slice views
+     - not timed
+     - not timed
+     - not timed
+     - 129 with macro extension 2, 0 without
+     - not routed
+     - 75%
+   * - `route_second <route_second.rst>`_, build T1
+     - top
+     - sign-off
+     - +27.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 76%
+   * - `route_second <route_second.rst>`_, build T2
+     - top
+     - sign-off
+     - +8.3
+     - 0
+     - -4.1 (2 endpoints)
+     - 0
+     - 0
      - 76%
