@@ -5,7 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a failing case and fixed in the plan. Findings 14 to 18 came from
 a second reading of the plan and were settled in the Interface document before
-the RTL was written. The last column names the testbench run (``+test=``), the
+the RTL was written. Findings 19 and 20 came from the review of the change to
+16 correlator lanes, which was given the requirements, the plan, the Interface
+document and the change, and worked row pairs, frame ends, late results
+halves and overrun through it cycle by cycle. It found no fault in the RTL at
+16 lanes. The last column names the testbench run (``+test=``), the
 sign-off check or the project script that covers the finding. A cover that
 does not exist yet says so.
 
@@ -163,3 +167,23 @@ does not exist yet says so.
      - Shift index ``s`` is a displacement of ``s - 32`` samples over left
        samples 32 to 991, and the result holds the signed displacement.
      - ``workload`` and the model's unit tests (disparities +5 and -7)
+   * - 19
+     - medium
+     - At 16 lanes the workload's steady row interval is 3,900 cycles, which
+       fails the only limit that the documents stated (2,150 cycles at 32
+       lanes), while the plan still ruled 16 lanes out.
+     - The plan and the Interface state the 16-lane design: four passes of
+       975 cycles, 3,900 cycles a row pair, against a limit of 4,300.
+     - ``workload`` (``FIGURE pd_row_cycles`` against the goal
+       ``bench_pd_row_cycles``)
+   * - 20
+     - medium
+     - At 16 lanes the ``overrun`` run no longer reaches the state it was
+       written for. The fit was blocked for only 274 cycles, so no pass sums
+       waited and no pass was refused, and a mutant that lets a pass start
+       with one pass held passed every run.
+     - The bench holds ``st_tready`` low until the last phase-detect beat and
+       then for the longest row interval plus 1,000 cycles, so the fit is
+       blocked for about 6,000 cycles and the held sums wait about 5,000.
+     - ``overrun`` (with that mutant applied, the run fails with a missing
+       autofocus packet)

@@ -285,7 +285,9 @@ finished. Its half is reused by the frame after next, and it is counted in
 ``PD_DROP_COUNT`` when that frame writes its first result.
 
 The steady interval between results of back-to-back row pairs is at most
-2,150 cycles with 32 correlator lanes.
+4,300 cycles. The engine's 16 correlator lanes take 3,900 cycles a row pair,
+so a source that sends row pairs back to back sees each one taken at one beat
+a cycle and then ``pd_tready`` low for about 2,900 cycles.
 
 
 Statistics stream

@@ -34,7 +34,7 @@ Levels
    * - top
      - ``stats_top``
      - 1
-     - 16,000 of its own
+     - about 26,000 of its own, corrected from 16,000 (see Sizes)
      - four ``fakeram_256x64``, one ``fakeram7_256x32``
 
 The slice is hardened once and placed four times. All 29 macros sit behind
@@ -306,7 +306,7 @@ Top
      - left and right rows of 1,024 samples, double-buffered
    * - correlator
      - ``pd_corr``
-     - 32 lanes of absolute difference and accumulate
+     - 16 lanes of absolute difference and accumulate
    * - fit
      - ``pd_fit``
      - minimum over 64 shifts, parabola, sequential divider
@@ -331,17 +331,24 @@ Correlator
 
 The SAD for shift index ``s`` (displacement ``s - 32``) is summed over left
 samples 32 to 991, whose partners ``R[i + s - 32]`` lie inside the row for
-every shift, so every shift has 960 terms. Each left sample is broadcast to
-all lanes through a registered fan-out tree, while the right samples move
-through a delay line. A pass handles 32 shifts in about 1,000 cycles with
-preload, two passes and the fit take about 2,100 cycles a row pair, and the
-fit of one row pair overlaps the next pair's first pass.
+every shift, so every shift has 960 terms. The correlator has 16 lanes, and a
+pass gives one shift to each lane. Each left sample is broadcast to all lanes
+through a registered fan-out tree, while the right samples move through a
+delay line. A pass takes 975 cycles, the 960 terms and 15 cycles to preload
+the right samples, and the preload overlaps the shifting out of the previous
+pass's sums to the fit. Four passes cover the 64 shifts, so a row pair takes
+3,900 cycles, and the fit of one row pair overlaps the next pair's first
+pass.
 
-The lane count is a parameter (16 or 32). Row time scales as 64 divided by the
-lane count, so 16 lanes would take about 4,000 cycles a row pair, beyond the
-2,150-cycle limit on the steady row interval. The engine therefore uses 32
-lanes whatever the cell count, and the count is reported against the
-estimate.
+The lane count is a parameter (``PD_LANES``, 16 or 32), and row time scales
+as 64 divided by it. The specification's 2,100 cycles a row pair at 32 lanes
+becomes about 4,200 at 16, and the goal on the steady interval between row
+pairs is 4,300 cycles. Our passes are a little shorter than that scaling
+assumes, so the interval is 3,900 cycles, which the testbench's workload run
+measures (``pd_row_cycles``), and 16 lanes meet the goal with 400 cycles to
+spare. We use 16 lanes because the correlator's size follows the lane count.
+At 32 lanes it was the largest unit of the top, about 11,700 cells in a
+stand-alone synthesis, against 6,600 at 16.
 
 Fit
 ~~~
@@ -361,28 +368,136 @@ Scan and test
 -------------
 
 Each slice has eight chains of equal length (within 2%), each ending in a
-lockup latch at ``scan_out``. The top has eight chains of its own flops,
-ending in lockup latches, with a lockup latch wherever a top chain changes
-between ``clk`` and ``ring_clk``. Top chain k runs from ``scan_in[k]`` through
-top segment k and then slice chain k of slices 0 to 3 to ``scan_out[k]``.
-Chains are stitched by location after placement. The TAP's own flops are not
-on the chains, as usual for the controller that runs test.
+lockup latch at ``scan_out``. The top RTL joins the slices' chains in a fixed
+order: ``scan_in[k]`` feeds chain k of slice 0, whose ``scan_out[k]`` feeds
+slice 1, and so on to slice 3. Slice 3's chain k then enters top segment k,
+the top's own flops, which ends in a lockup latch at ``scan_out[k]``. A
+lockup latch also sits wherever a top segment changes between ``clk`` and
+``ring_clk``. The top's segments are stitched by location after placement and
+sized so that the eight full chains are equal within 2%. The TAP's own flops
+are not on the chains, as usual for the controller that runs test.
 
 A lockup latch passes its bit on the falling edge, so scan data crosses
-between the levels in the low half of the cycle. The latch at the end of a
-level's own flops is placed at the pin that it drives. Of that half cycle the
-slice keeps 200 ps for its latch, port buffer and wire to ``scan_out``, and
-the top keeps 150 ps for its latch and wire into a slice's ``scan_in``. At
-the top's ``scan_out`` ports, which sit under slice 3, the tester gets the
-half cycle less 350 ps. The same budgets hold in every mode, so the scan
-paths need no exception. Clock gates take
-``test_mode`` on their test enable. Scan ports are declared in the RTL, with
-outputs tied low until stitching.
+between slices, and from slice 3 into the top, in the low half of the cycle.
+The slice's scan budgets count from that edge. It keeps 200 ps after the edge
+for its latch, port buffer and wire to ``scan_out``, and gives the neighbour's
+latch and the wire 150 ps into its ``scan_in``. Hold then has half a cycle
+in hand, so the slice needs no delay cells on its scan inputs. Slice 0 is fed
+from the tester at ``scan_in``, and the top pads that path against the
+slice's hold arc, measured from the slice's real clock arrival. At the top's
+``scan_out`` ports the tester gets the half cycle less 350 ps. The same
+budgets hold in every mode, so the scan paths need no exception. Clock gates
+take ``test_mode`` on their test enable. Scan ports are declared in the RTL,
+with the top's ``scan_out`` tied low until stitching.
 
 The BIST controller runs March C- on all 29 macros together, one operation a
 cycle over addresses 0 to 255 (each macro ignores addresses beyond its depth).
-The run takes 10 x 256 operations plus the collars' drain, about 2,600 cycles
-or 2.8 us. It is started and read through the TAP.
+The run takes 10 x 256 operations plus the collars' drain, about 2,570 cycles
+or 2.4 us. It is started and read through the TAP.
+
+
+Sizes
+-----
+
+The specification estimates the top at 16,000 cells of its own. The first
+synthesis gave 29,903 with 32 correlator lanes, and the flow's synthesis of
+the present RTL at 16 lanes gives 24,655, counting the five memories and the
+four slices (black boxes) as one cell each. The planned size of the top is
+therefore corrected to about 26,000 cells, the synthesized count with some 5%
+to spare, and no logic is added or cut to meet the old figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+     - flip-flops
+     - cells with hierarchy kept
+   * - statistics streamer
+     - ``stats_stream``
+     - 8,831
+     - 1,654
+     - 8,874
+   * - correlator
+     - ``pd_corr``
+     - 6,750
+     - 993
+     - 7,541
+   * - fit
+     - ``pd_fit``
+     - 2,321
+     - 350
+     - 2,588
+   * - register block
+     - ``reg_block``
+     - 1,490
+     - 383
+     - 1,746
+   * - pixel distribution
+     - ``top_pixel_pipe``
+     - 1,259
+     - 332
+     - 1,372
+   * - phase-detect input
+     - ``pd_input``
+     - 1,180
+     - 292
+     - 1,391
+   * - ring node
+     - ``ring_node``
+     - 686
+     - 168
+     - 783
+   * - memory BIST
+     - ``mbist_ctrl``
+     - 293
+     - 64
+     - 341
+   * - TAP
+     - ``jtag_tap``
+     - 250
+     - 62
+     - 258
+   * - memory wrappers, with their five macros
+     - ``mem_row_buffer`` (four), ``mem_result``
+     - 753
+     - 44
+     - 1,071
+   * - configuration and slice registers of ``stats_top``, reset
+       synchronizers and clock gates
+     - ``stats_top``, ``reset_sync``, ``clock_gate``
+     - 838
+     - 323
+     - 668
+   * - slices
+     - ``stats_slice`` (four)
+     - 4
+     - 0
+     - 4
+   * - total
+     -
+     - 24,655
+     - 4,665
+     - 26,637
+
+The counts come from the flow's flat netlist. Flip-flops, memories and clock
+gates keep their instance names through flattening and so name their unit,
+and every other cell is counted with the unit whose cells it drives. As a
+check, a synthesis with the same settings that keeps every module
+(``SYNTH_HIERARCHICAL`` = 1, ``SYNTH_MINIMUM_KEEP_SIZE`` = 0) gives the last
+column, 8% more in all, because logic is neither shared nor mapped across a
+module's ports there. Its units are up to 18% larger, and the memory
+wrappers 42%, since the four row buffers share their write data and BIST
+logic in the flat netlist. Only the top's own registers come out smaller.
+
+The estimate was low mainly in two units, which together hold 15,600 cells,
+nearly the whole estimate. Each correlator lane carries a 22-bit accumulator
+and a 12-bit difference with their registers, about 420 cells a lane with
+its share of the control. The
+streamer's output FIFO holds 16 beats of 67 bits in 1,072 flip-flops with
+their write enables and read multiplexers, since it must absorb every read
+already issued to the slices while ``st_tready`` is low.
 
 
 Floorplan

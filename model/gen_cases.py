@@ -17,7 +17,7 @@ from stats_model import (REG_BAYER, REG_BPF0_COEF, REG_BPF0_CTRL, REG_BPF1_COEF,
 SLICES = 4
 BODY_BEATS = SLICES * stats_model.READ_WORDS
 MIN_BLANKING = 64
-ROW_PAIR_CYCLES = 2150
+ROW_PAIR_CYCLES = 4300
 
 # A statistics packet is 2,049 beats and packets leave one at a time, so every
 # frame is recorded only if a frame and its blanking last longer than a

@@ -26,7 +26,7 @@ package stats_pkg;
   localparam int PD_FIRST = 32;
   localparam int PD_LAST = 991;
   localparam int SAD_BITS = 22;
-  localparam int PD_LANES = 32;
+  localparam int PD_LANES = 16;
 
   // Register byte addresses
   localparam logic [15:0] REG_ID = 16'h0000;

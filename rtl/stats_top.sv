@@ -58,10 +58,9 @@ module stats_top (
   input  logic        ring_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  // Chains are stitched after placement, which connects scan_in and scan_out.
-  // verilator lint_off UNUSEDSIGNAL
+  // Each chain runs through the four slices and then the top's own flops,
+  // which are stitched after placement and drive scan_out.
   input  logic [7:0]  scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
 
@@ -259,7 +258,7 @@ module stats_top (
   logic [3:0][8:0]  slice_rd_addr;
   logic [3:0]       slice_rd_valid;
   logic [3:0][63:0] slice_rd_data;
-  // Slice chains are joined when the top chains are stitched.
+  // Slice 3's chain ends join the top's own flops at stitching.
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0][7:0]  slice_scan_out;
   // verilator lint_on UNUSEDSIGNAL
@@ -307,7 +306,7 @@ module stats_top (
     .bist_done      (slice_bist_done[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (8'h00),
+    .scan_in        (scan_in),
     .scan_out       (slice_scan_out[0])
   );
 
@@ -348,7 +347,7 @@ module stats_top (
     .bist_done      (slice_bist_done[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (8'h00),
+    .scan_in        (slice_scan_out[0]),
     .scan_out       (slice_scan_out[1])
   );
 
@@ -389,7 +388,7 @@ module stats_top (
     .bist_done      (slice_bist_done[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (8'h00),
+    .scan_in        (slice_scan_out[1]),
     .scan_out       (slice_scan_out[2])
   );
 
@@ -430,7 +429,7 @@ module stats_top (
     .bist_done      (slice_bist_done[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (8'h00),
+    .scan_in        (slice_scan_out[2]),
     .scan_out       (slice_scan_out[3])
   );
 
