@@ -126,6 +126,19 @@ $(SLICE)/stats_slice.lef: $(SLICE)/6_final.odb flow/scripts/abstract.tcl
 $(SLICE)/stats_slice_%.lib: $(SLICE)/6_final.odb flow/scripts/timing_model.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc
 	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/7_model_$*.log 2>&1
 
+# The top is built on the slice's views. Their digest changes only when
+# their content does, so a slice rebuilt to the same views leaves the top
+# alone, and any change to them rebuilds the top from its floorplan.
+SLICE_VIEW_FILES = $(SLICE)/stats_slice.lef $(foreach corner,slow typical fast,$(SLICE)/stats_slice_$(corner).lib $(SLICE)/stats_slice_$(corner)_clock.txt)
+SLICE_VIEWS_DIGEST = $(SLICE)/views.sha256
+
+$(SLICE)/stats_slice_%_clock.txt: $(SLICE)/stats_slice_%.lib
+	test -f $@
+
+$(SLICE_VIEWS_DIGEST): $(SLICE_VIEW_FILES)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 
 # Top
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE)/stats_slice.lef
@@ -154,7 +167,7 @@ $(TOP)/1_synth.v: flow/stats_top/config.mk designs/stats_top.json $(TOP_RTL)
 top-report: $(foreach mode,func capture bist tap shift,$(TOP)/reports/3_place_$(mode).txt)
 top-image: $(TOP)/3_place.png
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(SLICE)/stats_slice.lef $(SLICE)/stats_slice_slow.lib $(SLICE)/stats_slice_fast.lib \
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(SLICE_VIEWS_DIGEST) \
 		flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_procs.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP)/2_1_floorplan.log 2>&1
 
@@ -188,8 +201,8 @@ top-gds: $(TOP)/6_final.gds
 top-final-image: $(TOP)/6_final.png
 top: top-gds top-final-image
 
-$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl $(SLICE)/stats_slice_slow.lib
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 \
+$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(SLICE_VIEWS_DIGEST)
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 ROOT_ALLOWANCE=30 \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
@@ -215,8 +228,9 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts
 	RESULTS=$(TOP) STAGE=6_final BOXES=$(TOP)/6_final_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(TOP)/6_image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(TOP)/6_final_boxes.tsv $@ --width 500
 
-# Sign-off of both levels, then the project's own checks. Sign-off reads
-# the memories' Liberty without internal power, written here from the kit's.
+# Sign-off of both levels, then the project's own checks and the tests on
+# the routed netlists. Sign-off reads the memories' Liberty without internal
+# power, written here from the kit's.
 MEMORY_VIEWS = build/views
 MEMORY_LIBS = $(foreach name,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(MEMORY_VIEWS)/$(name).lib)
 
@@ -227,7 +241,7 @@ $(MEMORY_LIBS) &: scripts/macro_views.py
 	$(PYTHON_EXE) scripts/macro_views.py --out $(MEMORY_VIEWS)
 
 .PHONY: signoff signoff-slice signoff-top checks
-signoff: signoff-slice signoff-top checks
+signoff: signoff-slice signoff-top checks netlist-tests
 
 signoff-slice: slice views $(MEMORY_LIBS)
 	signoff run signoff/stats_slice.toml --out build/signoff/stats_slice_full -j $(LAYOUT_THREADS)

@@ -13,9 +13,9 @@ CHECK_STAGE ?= 6_final
 PLACED_STAGE = 3_2_place
 
 .PHONY: checks check-slvt check-slvt-slice check-slvt-top check-utilization check-chains
-.PHONY: check-chains-slice check-chains-top check-skew check-flat-timing check-idle-power check-cases
+.PHONY: check-chains-slice check-chains-top check-skew check-flat-timing check-idle-power check-views check-cases
 
-checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power
+checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views
 
 # SLVT share
 check-slvt: check-slvt-slice check-slvt-top
@@ -47,8 +47,8 @@ check-chains-top:
 # Netlist and parasitics of each level for the flat checks, extracted once
 # routed and estimated from placement before
 VIEWS = $(CHECKS)/views
-SLICE_VIEWS = $(VIEWS)/stats_slice_$(CHECK_STAGE)
-TOP_VIEWS = $(VIEWS)/stats_top_$(CHECK_STAGE)
+FLAT_SLICE_VIEWS = $(VIEWS)/stats_slice_$(CHECK_STAGE)
+FLAT_TOP_VIEWS = $(VIEWS)/stats_top_$(CHECK_STAGE)
 
 $(VIEWS)/stats_slice_%.txt: $(SLICE)/%.odb scripts/flat_views.tcl
 	mkdir -p $(VIEWS)
@@ -60,28 +60,43 @@ $(VIEWS)/stats_top_%.txt: $(TOP)/%.odb scripts/flat_views.tcl
 	$(TOP_ENV) CORNERS=slow DATABASE=$< OUTPUT=$(VIEWS)/stats_top_$* \
 		$(OPENROAD) scripts/flat_views.tcl > $(VIEWS)/stats_top_$*.log 2>&1
 
-FLAT_VIEWS = --slice-views $(SLICE_VIEWS) --top-views $(TOP_VIEWS)
+FLAT_VIEWS = --slice-views $(FLAT_SLICE_VIEWS) --top-views $(FLAT_TOP_VIEWS)
 
 # Core skew across the hierarchy
-check-skew: $(SLICE_VIEWS).txt $(TOP_VIEWS).txt
+check-skew: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt
 	python3 scripts/check_skew.py $(FLAT_VIEWS) --limit 100 --work $(CHECKS)/skew --report $(CHECKS)/skew.txt
 
 # Flat timing, every mode at the slow and fast corners
-check-flat-timing: $(SLICE_VIEWS).txt $(TOP_VIEWS).txt
+check-flat-timing: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt
 	python3 scripts/flat_timing.py $(FLAT_VIEWS) --jobs $(THREADS) --work $(CHECKS)/flat_timing \
 		--report $(CHECKS)/flat_timing.txt
 
 # Idle power from the workload run on the netlists
-check-idle-power: $(SLICE_VIEWS).txt $(TOP_VIEWS).txt
+check-idle-power: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt
 	python3 scripts/idle_power.py $(FLAT_VIEWS) --limit 15 --work $(CHECKS)/idle_power \
 		--report $(CHECKS)/idle_power.txt
+
+# Liberty views of both levels against flat timing at their ports, and the
+# constraints of every mode read onto the routed netlists. The slice's views
+# are those that the top is built and signed off on, the top's those of the
+# hand-off.
+HANDOFF ?= build/handoff
+VIEW_CORNERS = slow typical fast
+SLICE_LIBS = $(SLICE)/stats_slice_CORNER.lib
+TOP_LIBS = $(HANDOFF)/stats_top/stats_top_CORNER.lib
+
+check-views: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt \
+		$(foreach corner,$(VIEW_CORNERS),$(SLICE)/stats_slice_$(corner).lib $(HANDOFF)/stats_top/stats_top_$(corner).lib)
+	python3 scripts/check_views.py $(FLAT_VIEWS) --slice-libs $(SLICE_LIBS) --top-libs $(TOP_LIBS) \
+		--corners $(VIEW_CORNERS) --tolerance 5 --jobs $(THREADS) --work $(CHECKS)/view_timing \
+		--report $(CHECKS)/view_timing.txt
 
 # Bad inputs: each check must fail on its case with status 1, which means
 # that it ran and found the fault.
 CHECK_CASES = tests/cases/project_checks
 CASE_WORK = $(CHECKS)/cases
 
-check-cases: $(SLICE_VIEWS).txt $(TOP_VIEWS).txt
+check-cases: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt $(SLICE)/stats_slice_slow.lib $(HANDOFF)/stats_top/stats_top_slow.lib
 	mkdir -p $(CASE_WORK)
 	$(CHECK_PYTHON) -exit $(CHECK_CASES)/swap_to_slvt.py $(SLICE)/$(PLACED_STAGE).odb $(CASE_WORK)/slvt.odb
 	$(CHECK_PYTHON) scripts/check_slvt.py --level stats_slice --database $(CASE_WORK)/slvt.odb \
@@ -91,14 +106,22 @@ check-cases: $(SLICE_VIEWS).txt $(TOP_VIEWS).txt
 		--report $(CASE_WORK)/utilization.txt > /dev/null; test $$? -eq 1
 	python3 scripts/check_chains.py --level stats_slice --chains $(CHECK_CASES)/unbalanced_chains.json \
 		--report $(CASE_WORK)/chains.txt > /dev/null; test $$? -eq 1
-	python3 $(CHECK_CASES)/late_slice_clock.py $(TOP_VIEWS) $(CASE_WORK)/late_top
-	python3 scripts/check_skew.py --slice-views $(SLICE_VIEWS) --top-views $(CASE_WORK)/late_top \
+	python3 $(CHECK_CASES)/late_slice_clock.py $(FLAT_TOP_VIEWS) $(CASE_WORK)/late_top
+	python3 scripts/check_skew.py --slice-views $(FLAT_SLICE_VIEWS) --top-views $(CASE_WORK)/late_top \
 		--work $(CASE_WORK)/skew --report $(CASE_WORK)/skew.txt > /dev/null; test $$? -eq 1
 	python3 scripts/flat_timing.py $(FLAT_VIEWS) --modes func --corners slow --sdc $(CHECK_CASES)/lost_outputs.sdc \
 		--work $(CASE_WORK)/flat_timing --report $(CASE_WORK)/flat_timing.txt > /dev/null; test $$? -eq 1
-	python3 $(CHECK_CASES)/open_clock_gates.py $(SLICE_VIEWS) $(CASE_WORK)/open_slice
-	python3 scripts/idle_power.py --slice-views $(CASE_WORK)/open_slice --top-views $(TOP_VIEWS) \
+	python3 $(CHECK_CASES)/open_clock_gates.py $(FLAT_SLICE_VIEWS) $(CASE_WORK)/open_slice
+	python3 scripts/idle_power.py --slice-views $(CASE_WORK)/open_slice --top-views $(FLAT_TOP_VIEWS) \
 		--work $(CASE_WORK)/idle_power --report $(CASE_WORK)/idle_power.txt > /dev/null; test $$? -eq 1
-	@for name in slvt utilization chains skew flat_timing idle_power; do \
+	python3 $(CHECK_CASES)/early_setup_arc.py $(SLICE)/stats_slice_slow.lib $(CASE_WORK)/early_view/stats_slice_slow.lib \
+		'rd_addr[3]' -50
+	python3 scripts/check_views.py $(FLAT_VIEWS) --slice-libs $(CASE_WORK)/early_view/stats_slice_CORNER.lib \
+		--top-libs $(TOP_LIBS) --corners slow --modes func --sdc stats_slice_func=$(CHECK_CASES)/missing_pin.sdc \
+		--jobs $(THREADS) --work $(CASE_WORK)/view_timing --report $(CASE_WORK)/view_timing.txt > /dev/null; test $$? -eq 1
+	grep -q 'setup u_slice[0-3]/rd_addr\[3\]' $(CASE_WORK)/view_timing.txt
+	grep -q 'setup stats_slice/rd_addr\[3\]' $(CASE_WORK)/view_timing.txt
+	grep -q "pin 'u_input.frame_missing_reg/D' not found" $(CASE_WORK)/view_timing.txt
+	@for name in slvt utilization chains skew flat_timing idle_power view_timing; do \
 		echo "$$name: $$(tail -n 1 $(CASE_WORK)/$$name.txt)"; \
 	done

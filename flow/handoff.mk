@@ -1,51 +1,192 @@
-# Test hand-off: the TAP sequence that runs memory BIST and the flat scan
-# chain definitions, included by the Makefile
+# Hand-off views of both levels and the test hand-off, included by the
+# Makefile. Every view is written from the final databases, which these
+# rules read and never build, so both levels must be routed first.
 
 SLICE ?= build/stats_slice
 TOP ?= build/stats_top
 HANDOFF ?= build/handoff
-SLICE_SCAN_NETLIST ?= $(SLICE)/3_3_scan.v
-TOP_SCAN_NETLIST ?= $(TOP)/3_3_scan.v
+HANDOFF_SLICE = $(HANDOFF)/stats_slice
+HANDOFF_TOP = $(HANDOFF)/stats_top
+HANDOFF_STAGE = $(HANDOFF)/work
+EXTRACTION_CORNERS = slow typical fast
+MODEL_CORNERS = slow typical fast
+SLICE_MODES = func shift capture bist
+TOP_MODES = func shift capture bist tap
 
-.PHONY: handoff handoff-svf handoff-replay handoff-replay-netlist handoff-chains handoff-cases
+SLICE_FINAL = $(addprefix $(SLICE)/,6_final.odb 6_final.gds scan_chains.json \
+	$(foreach corner,$(EXTRACTION_CORNERS),stats_slice_$(corner).spef))
+TOP_FINAL = $(addprefix $(TOP)/,6_final.odb 6_final.gds scan_chains.json \
+	$(foreach corner,$(EXTRACTION_CORNERS),stats_top_$(corner).spef))
 
-handoff: handoff-svf handoff-replay handoff-replay-netlist handoff-chains
+SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/stats_slice,.gds .lef .v _pg.v _scan_chains.txt \
+	$(foreach corner,$(MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(EXTRACTION_CORNERS),_$(corner).spef) \
+	$(foreach mode,$(SLICE_MODES),_$(mode).sdc))
+TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/stats_top,.gds .lef .v _pg.v _scan_chains.txt _bist.svf \
+	$(foreach corner,$(MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(EXTRACTION_CORNERS),_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),_$(mode).sdc))
 
-# The BIST sequence, replayed into the RTL through the TAP pins
-handoff-svf: $(HANDOFF)/stats_top_bist.svf
+.PHONY: handoff handoff-slice handoff-top handoff-svf handoff-chains handoff-replay handoff-cases handoff-force
 
-$(HANDOFF)/stats_top_bist.svf: scripts/svf_bist.py scripts/svf_replay.py tb/bench_pkg.sv
+handoff: handoff-slice handoff-top handoff-replay
+handoff-slice: $(SLICE_VIEWS)
+handoff-top: $(TOP_VIEWS)
+handoff-svf: $(HANDOFF_TOP)/stats_top_bist.svf
+handoff-chains: $(HANDOFF_SLICE)/stats_slice_scan_chains.txt $(HANDOFF_TOP)/stats_top_scan_chains.txt
+
+# Final files of a level, by size and time. The list is rewritten only when
+# it changes, so that the views follow the databases without make ever
+# looking at the flow's own rules for them.
+$(HANDOFF_SLICE)/final_files.txt: handoff-force
+	@mkdir -p $(@D)
+	@for file in $(SLICE_FINAL); do \
+		test -f $$file || { echo "$$file is missing, and make handoff builds no database"; exit 1; }; \
+	done
+	@stat -L -c '%s %Y %n' $(SLICE_FINAL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(HANDOFF_TOP)/final_files.txt: handoff-force
+	@mkdir -p $(@D)
+	@for file in $(TOP_FINAL); do \
+		test -f $$file || { echo "$$file is missing, and make handoff builds no database"; exit 1; }; \
+	done
+	@stat -L -c '%s %Y %n' $(TOP_FINAL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+handoff-force:
+
+# The timing model and the slice's abstract write beside the database that
+# they read, so they run on links in a folder of their own.
+RESULTS_stats_slice = $(SLICE)
+RESULTS_stats_top = $(TOP)
+
+$(HANDOFF_STAGE)/%/links: $(HANDOFF)/%/final_files.txt
+	mkdir -p $(@D)
+	ln -sf $(abspath $(RESULTS_$*))/6_final.odb $(@D)/6_final.odb
+	for corner in $(EXTRACTION_CORNERS); do \
+		ln -sf $(abspath $(RESULTS_$*))/$*_$$corner.spef $(@D)/$*_$$corner.spef; \
+	done
+	touch $@
+
+# Layout: the top's GDS already holds the slices'.
+$(HANDOFF_SLICE)/stats_slice.gds: $(HANDOFF_SLICE)/final_files.txt
+	cp $(SLICE)/6_final.gds $@
+
+$(HANDOFF_TOP)/stats_top.gds: $(HANDOFF_TOP)/final_files.txt
+	cp $(TOP)/6_final.gds $@
+
+# Abstracts. The slice's is the one that the top was built on.
+$(HANDOFF_SLICE)/stats_slice.lef: $(HANDOFF_STAGE)/stats_slice/links flow/scripts/abstract.tcl
+	$(SLICE_ENV) RESULTS=$(HANDOFF_STAGE)/stats_slice $(OPENROAD) flow/scripts/abstract.tcl \
+		> $(HANDOFF_STAGE)/stats_slice/abstract.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/abstract.log; exit 1)
+	mv $(HANDOFF_STAGE)/stats_slice/stats_slice.lef $@
+
+$(HANDOFF_TOP)/stats_top.lef: $(HANDOFF_TOP)/final_files.txt $(HANDOFF_SLICE)/final_files.txt flow/scripts/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_STAGE)/stats_top
+	$(TOP_ENV) DATABASE=$(TOP)/6_final.odb OUTPUT=$@ $(OPENROAD) flow/scripts/handoff_abstract.tcl \
+		> $(HANDOFF_STAGE)/stats_top/abstract.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/abstract.log; exit 1)
+
+# Timing models, one corner a session, from the functional constraints
+# without driving cells
+TOP_BLOCK_LIBS = $(HANDOFF_SLICE)/stats_slice_CORNER.lib
+
+$(HANDOFF_SLICE)/stats_slice_%.lib: $(HANDOFF_STAGE)/stats_slice/links flow/scripts/timing_model.tcl \
+		flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc
+	@grep -q 'info exists ::timing_model_view' flow/sdc/stats_slice_ports.sdc || \
+		{ echo "flow/sdc/stats_slice_ports.sdc sets driving cells in the timing model's session"; exit 1; }
+	$(SLICE_ENV) RESULTS=$(HANDOFF_STAGE)/stats_slice CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl \
+		> $(HANDOFF_STAGE)/stats_slice/model_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/model_$*.log; exit 1)
+	mv $(HANDOFF_STAGE)/stats_slice/stats_slice_$*.lib $@
+
+$(HANDOFF_TOP)/stats_top_%.lib: $(HANDOFF_STAGE)/stats_top/links $(HANDOFF_SLICE)/stats_slice_%.lib \
+		flow/scripts/timing_model.tcl flow/sdc/stats_top_func.sdc flow/sdc/stats_top_ports.sdc
+	@grep -q 'info exists ::timing_model_view' flow/sdc/stats_top_ports.sdc || \
+		{ echo "flow/sdc/stats_top_ports.sdc sets driving cells in the timing model's session"; exit 1; }
+	$(TOP_ENV) RESULTS=$(HANDOFF_STAGE)/stats_top BLOCK_LIBS=$(TOP_BLOCK_LIBS) CORNERS=$* \
+		$(OPENROAD) flow/scripts/timing_model.tcl \
+		> $(HANDOFF_STAGE)/stats_top/model_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/model_$*.log; exit 1)
+	mv $(HANDOFF_STAGE)/stats_top/stats_top_$*.lib $@
+
+# Netlists with and without supply pins
+$(HANDOFF_SLICE)/stats_slice.v $(HANDOFF_SLICE)/stats_slice_pg.v &: $(HANDOFF_SLICE)/final_files.txt \
+		flow/scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_STAGE)/stats_slice
+	$(SLICE_ENV) DATABASE=$(SLICE)/6_final.odb OUTPUT=$(HANDOFF_SLICE)/stats_slice $(OPENROAD) flow/scripts/handoff_netlist.tcl \
+		> $(HANDOFF_STAGE)/stats_slice/netlist.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/netlist.log; exit 1)
+
+$(HANDOFF_TOP)/stats_top.v $(HANDOFF_TOP)/stats_top_pg.v &: $(HANDOFF_TOP)/final_files.txt \
+		$(HANDOFF_SLICE)/final_files.txt flow/scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_STAGE)/stats_top
+	$(TOP_ENV) DATABASE=$(TOP)/6_final.odb OUTPUT=$(HANDOFF_TOP)/stats_top $(OPENROAD) flow/scripts/handoff_netlist.tcl \
+		> $(HANDOFF_STAGE)/stats_top/netlist.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/netlist.log; exit 1)
+
+# Parasitics. ASAP7 has one set of extraction rules, so the corners' files
+# hold the same extraction.
+$(HANDOFF_SLICE)/stats_slice_%.spef: $(HANDOFF_SLICE)/final_files.txt
+	cp $(SLICE)/stats_slice_$*.spef $@
+
+$(HANDOFF_TOP)/stats_top_%.spef: $(HANDOFF_TOP)/final_files.txt
+	cp $(TOP)/stats_top_$*.spef $@
+
+# Constraints of each mode, resolved on the routed database at the
+# sign-off corners
+$(HANDOFF_SLICE)/stats_slice_%.sdc: $(HANDOFF_SLICE)/final_files.txt flow/scripts/handoff_sdc.tcl flow/sdc/stats_slice_%.sdc
+	mkdir -p $(HANDOFF_STAGE)/stats_slice
+	$(SLICE_ENV) DATABASE=$(SLICE)/6_final.odb SPEF=$(SLICE)/stats_slice_CORNER.spef MODE=$* OUTPUT=$@ \
+		$(OPENROAD) flow/scripts/handoff_sdc.tcl \
+		> $(HANDOFF_STAGE)/stats_slice/sdc_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/sdc_$*.log; exit 1)
+
+$(HANDOFF_TOP)/stats_top_%.sdc: $(HANDOFF_TOP)/final_files.txt $(HANDOFF_SLICE)/stats_slice_slow.lib \
+		$(HANDOFF_SLICE)/stats_slice_fast.lib flow/scripts/handoff_sdc.tcl flow/sdc/stats_top_%.sdc
+	mkdir -p $(HANDOFF_STAGE)/stats_top
+	$(TOP_ENV) BLOCK_LIBS=$(TOP_BLOCK_LIBS) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/stats_top_CORNER.spef MODE=$* OUTPUT=$@ \
+		$(OPENROAD) flow/scripts/handoff_sdc.tcl \
+		> $(HANDOFF_STAGE)/stats_top/sdc_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/sdc_$*.log; exit 1)
+
+# Flat scan chains of each level, in the order that the stitch recorded
+$(HANDOFF_SLICE)/stats_slice_scan_chains.txt: $(HANDOFF_SLICE)/final_files.txt scripts/chain_definitions.py \
+		flow/sdc/stats_slice_shift.sdc flow/sdc/stats_slice_capture.sdc
+	python3 scripts/chain_definitions.py --chains $(SLICE)/scan_chains.json --out $(basename $@)
+
+$(HANDOFF_TOP)/stats_top_scan_chains.txt: $(HANDOFF_TOP)/final_files.txt $(HANDOFF_SLICE)/final_files.txt \
+		scripts/chain_definitions.py flow/sdc/stats_top_shift.sdc flow/sdc/stats_top_capture.sdc
+	python3 scripts/chain_definitions.py --chains $(TOP)/scan_chains.json --block-chains $(SLICE)/scan_chains.json \
+		--out $(basename $@)
+
+# The BIST sequence through the TAP, checked on the RTL here and on the
+# routed netlists by make netlist-tests
+$(HANDOFF_TOP)/stats_top_bist.svf: scripts/svf_bist.py scripts/svf_replay.py tb/bench_pkg.sv
 	python3 scripts/svf_bist.py --out $@
 
-handoff-replay: $(HANDOFF)/stats_top_bist.svf
-	python3 scripts/svf_replay.py --svf $< --work $(HANDOFF)/svf_replay --report $(HANDOFF)/stats_top_bist_replay.txt
-
-# The same on the stitched netlists, or on the routed ones with
-# SLICE_SCAN_NETLIST and TOP_SCAN_NETLIST pointed at 6_final.v
-handoff-replay-netlist: $(HANDOFF)/stats_top_bist.svf
-	python3 scripts/svf_replay.py --svf $< --netlist $(TOP_SCAN_NETLIST) --netlist $(SLICE_SCAN_NETLIST) \
-		--work $(HANDOFF)/svf_replay_netlist --report $(HANDOFF)/stats_top_bist_replay_netlist.txt
-
-# Flat chains of the top, from both levels' stitch records
-handoff-chains:
-	python3 scripts/chain_definitions.py --chains $(TOP)/scan_chains.json --block-chains $(SLICE)/scan_chains.json \
-		--out $(HANDOFF)/stats_top_scan_chains
+handoff-replay: $(HANDOFF_TOP)/stats_top_bist.svf
+	python3 scripts/svf_replay.py --svf $< --work $(HANDOFF_STAGE)/svf_replay --report $(HANDOFF_TOP)/stats_top_bist_replay.txt
 
 # Bad inputs: each must fail with status 1, which means that the script ran
-# and found the fault. The good synthetic chains must pass.
+# and found the fault. The good synthetic chains must pass in both orders,
+# and the slices-first record must come out slices first.
 HANDOFF_WORK = $(HANDOFF)/cases
 CHAIN_CASES = tests/cases/chain_definitions
+FIRST_CELLS = import json, sys; chain = json.load(open(sys.argv[1]))["chains"][0]["cells"]; \
+	print(chain[0]["instance"], chain[-1]["instance"])
 
-handoff-cases: $(HANDOFF)/stats_top_bist.svf
+handoff-cases: $(HANDOFF_TOP)/stats_top_bist.svf
 	mkdir -p $(HANDOFF_WORK)
 	python3 scripts/svf_replay.py --svf tests/cases/handoff_bad_svf/stats_top_bist_flipped.svf \
 		--work $(HANDOFF_WORK)/svf_flipped > /dev/null; test $$? -eq 1
 	python3 scripts/svf_replay.py --svf $< --stuck 3,26,9 --work $(HANDOFF_WORK)/svf_stuck > /dev/null; test $$? -eq 1
+	python3 scripts/svf_replay.py --svf $< --stuck 3,26,9 --fault u_pd_left1.u_ram,26,9 \
+		--work $(HANDOFF_WORK)/svf_stuck_others > /dev/null; test $$? -eq 1
 	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_chains.json \
 		--block-chains $(CHAIN_CASES)/stats_slice_chains.json --out $(HANDOFF_WORK)/chains
+	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_slices_first_chains.json \
+		--block-chains $(CHAIN_CASES)/stats_slice_chains.json --out $(HANDOFF_WORK)/chains_slices_first
+	test "$$(python3 -c '$(FIRST_CELLS)' $(HANDOFF_WORK)/chains.json)" = \
+		'u_ring_node.hops_q\[2\]$$_DFFE_PN0P_ u_slice3/scan_lockup_0'
+	test "$$(python3 -c '$(FIRST_CELLS)' $(HANDOFF_WORK)/chains_slices_first.json)" = \
+		'u_slice0/u_input.row\[0\]$$_DFF_PN0_ scan_lockup_0'
 	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_chains.json \
 		--block-chains $(CHAIN_CASES)/stats_slice_short_chains.json --out $(HANDOFF_WORK)/chains_short \
 		2> $(HANDOFF_WORK)/chains_short.txt; test $$? -eq 1
 	@echo "svf_flipped: $$(tail -n 1 $(HANDOFF_WORK)/svf_flipped/report.txt)"
 	@echo "svf_stuck: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck/report.txt)"
+	@echo "svf_stuck_others: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck_others/report.txt)"
 	@echo "chains_short: $$(tail -n 1 $(HANDOFF_WORK)/chains_short.txt)"

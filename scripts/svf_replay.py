@@ -19,6 +19,30 @@ IDLE_VALUES = {"st_tready": 1, "tms": 1}
 READY_PORTS = ["pix0_tready", "pix1_tready", "pix2_tready", "pix3_tready"]
 SIMULATION_SECONDS = 1800
 
+# Fail bits of BIST_STATUS as the Interface document gives them (section
+# Test access port), with each macro's type, read address pin and word width
+STATUS_BITS = 32
+DONE_BIT = 29
+MACRO_TYPES = {
+    "fakeregfile_128x64": ("raddr_in", 128, 64),
+    "fakeram7_64x256": ("addr_in", 64, 256),
+    "fakeram_256x64": ("addr_in", 256, 64),
+    "fakeram7_256x32": ("addr_in", 256, 32),
+}
+MACROS = {}
+for slice_index in range(4):
+    for bank in range(2):
+        for copy in range(2):
+            MACROS[f"u_slice{slice_index}.u_hist.u_bank{bank}_copy{copy}.u_macro"] = \
+                (6 * slice_index + 2 * bank + copy, "fakeregfile_128x64")
+    for copy in range(2):
+        MACROS[f"u_slice{slice_index}.u_zone_store.u_copy{copy}.u_macro"] = \
+            (6 * slice_index + 4 + copy, "fakeram7_64x256")
+for pair in range(2):
+    MACROS[f"u_pd_left{pair}.u_ram"] = (24 + 2 * pair, "fakeram_256x64")
+    MACROS[f"u_pd_right{pair}.u_ram"] = (25 + 2 * pair, "fakeram_256x64")
+MACROS["u_pd_result.u_ram"] = (28, "fakeram7_256x32")
+
 # TAP controller of IEEE 1149.1: next state for tms 0 and 1
 NEXT_STATE = {
     "RESET": ("IDLE", "RESET"),
@@ -252,7 +276,7 @@ def expand(text, tck_ns=TCK_NS):
     return player.vectors, player.tck_ns
 
 
-def bench_text(ports, count):
+def bench_text(ports, count, running, forces):
     inputs = [p for p in ports if p.direction == "input"]
     outputs = [p for p in ports if p.direction == "output"]
     names = {p.name for p in ports}
@@ -278,6 +302,23 @@ def bench_text(ports, count):
         half = CLOCK_PERIODS_NS[clock] / 2
         lines.append(f"  initial begin #({0.137 * index:.3f}); forever #({half:.4f}) {clock} = ~{clock}; end")
 
+    # Injected faults
+    if forces:
+        lines += [""] + [f"  {line}" for line in forces]
+
+    # Core cycles with the BIST controller's mode register set, and the runs
+    lines += [
+        "",
+        "  integer bist_cycles = 0;",
+        "  integer bist_runs = 0;",
+        "  reg bist_running_last = 1'b0;",
+        "  always @(posedge clk) begin",
+        f"    if (({running}) === 1'b1) bist_cycles = bist_cycles + 1;",
+        f"    if (({running}) === 1'b1 && !bist_running_last) bist_runs = bist_runs + 1;",
+        f"    bist_running_last = ({running}) === 1'b1;",
+        "  end",
+    ]
+
     # Power-up as on the tester: every reset pulsed, then the slices'
     # memory clear, then the vectors
     ready = " & ".join(READY_PORTS)
@@ -285,7 +326,6 @@ def bench_text(ports, count):
         "",
         f"  reg [4:0] vectors [0:{count - 1}];",
         "  integer index;",
-        "  integer mismatches = 0;",
         "  initial begin",
         "    $readmemb(\"vectors.txt\", vectors);",
         "    #5;",
@@ -309,18 +349,53 @@ def bench_text(ports, count):
         "      @(negedge tck);",
         "      {trst_n, tms, tdi} = vectors[index][4:2];",
         "      @(posedge tck);",
-        "      if (vectors[index][0] && tdo !== vectors[index][1]) begin",
-        "        $display(\"MISMATCH %0d %b\", index, tdo);",
-        "        mismatches = mismatches + 1;",
-        "      end",
+        "      if (vectors[index][0]) $display(\"TDO %0d %b\", index, tdo);",
         "    end",
-        "    $display(\"REPLAYED %0d vectors, %0d mismatches\", index, mismatches);",
+        "    $display(\"BIST %0d runs, %0d core cycles\", bist_runs, bist_cycles);",
+        "    $display(\"REPLAYED %0d vectors\", index);",
         "    $finish;",
         "  end",
         "",
         "endmodule",
     ]
     return "\n".join(lines) + "\n"
+
+
+def running_signal(netlists):
+    """The BIST controller's mode register, high for the whole run."""
+    if not netlists:
+        return "dut.u_mbist.bist_running"
+
+    # The netlist keeps the register's inverted output only.
+    text = Path(netlists[0]).read_text()
+    found = re.findall(r"^\s*(?:DFF|SDF)\w*\s+(\\u_mbist\.bist_mode\S*)\s*\(", text, re.M)
+    if len(found) != 1:
+        raise CheckError(f"{netlists[0]} has {len(found)} flops named u_mbist.bist_mode*, not one")
+    return f"!dut.{found[0]} .QN"
+
+
+def instance_reference(path, netlists):
+    """Hierarchical name of a macro instance in the bench, RTL or netlist."""
+    if not netlists:
+        return f"dut.{path}"
+
+    # Each level's netlist is flat, so a macro is named with escaped dots
+    # inside its level: u_slice2.\u_hist.u_bank1_copy1.u_macro
+    def macro(name):
+        escaped = re.escape("\\" + name)
+        return re.compile(rf"^\s*fake\w+\s+{escaped}\s", re.M)
+
+    top = Path(netlists[0]).read_text()
+    if macro(path).search(top):
+        return f"dut.\\{path} "
+    block, _, inner = path.partition(".")
+    module = re.search(rf"^\s*(\w+)\s+{re.escape(block)}\s*\(", top, re.M)
+    if module and inner:
+        for netlist in netlists[1:]:
+            text = Path(netlist).read_text()
+            if re.search(rf"^\s*module\s+{module.group(1)}\b", text, re.M) and macro(inner).search(text):
+                return f"dut.{block}.\\{inner} "
+    raise CheckError(f"no macro instance {path} in the netlists")
 
 
 def faulty_package(package, stuck, work):
@@ -346,13 +421,56 @@ def stuck_fault(text):
     return values
 
 
+def instance_fault(text):
+    fields = text.split(",")
+    if len(fields) != 3 or fields[0] not in MACROS:
+        raise argparse.ArgumentTypeError(f"give INSTANCE,BIT,ADDRESS with one of the {len(MACROS)} macro instances")
+    path, bit, address = fields[0], int(fields[1]), int(fields[2])
+    _, depth, width = MACRO_TYPES[MACROS[path][1]]
+    if not (0 <= bit < width and 0 <= address < depth):
+        raise argparse.ArgumentTypeError(f"{path} has {depth} words of {width} bits")
+    return path, bit, address
+
+
+def fault_force(reference, kind, bit, address):
+    """A stuck-at-1 bit at one address of one instance, through the model's fault mask.
+
+    Icarus evaluates the right side of a force once, so the mask is forced
+    again at every change of the read address.
+    """
+    port, _, width = MACRO_TYPES[kind]
+    return [f"always @({reference}.{port})",
+            f"  if ({reference}.{port} == {address}) force {reference}.stuck_mask = {width}'h{1 << bit:x};",
+            f"  else force {reference}.stuck_mask = {width}'h0;"]
+
+
+def status_scan(vectors):
+    """Indices of the vectors of the last SDR where it is a fully compared status read, else None."""
+    scans = [v.line for v in vectors if v.what.startswith("SDR bit")]
+    if not scans:
+        return None
+    indices = [i for i, v in enumerate(vectors) if v.line == scans[-1] and v.what.startswith("SDR bit")]
+    if len(indices) != STATUS_BITS or not all(vectors[i].mask for i in indices):
+        return None
+    return indices
+
+
+def failing(status):
+    names = {bit: path for path, (bit, _) in MACROS.items()}
+    return [f"{names[bit]} (bit {bit})" for bit in sorted(names) if status >> bit & 1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--svf", required=True)
     parser.add_argument("--netlist", action="append", default=[],
                         help="gate-level netlist in place of the RTL, the top first (repeat for the slice)")
     parser.add_argument("--stuck", type=stuck_fault,
-                        help="stuck-at-1 bit in the memory models, MACRO,BIT,ADDRESS as in mem_fault_pkg")
+                        help="stuck-at-1 bit in every instance of one memory type, MACRO,BIT,ADDRESS as in "
+                             "mem_fault_pkg; the SVF's expectation is kept")
+    parser.add_argument("--fault", type=instance_fault,
+                        help="stuck-at-1 bit in one macro, INSTANCE,BIT,ADDRESS with the RTL instance path "
+                             "(u_slice2.u_hist.u_bank1_copy1.u_macro); that macro alone is then expected to fail")
     parser.add_argument("--design", default="designs/stats_top.json")
     parser.add_argument("--work", default="build/handoff/svf_replay")
     parser.add_argument("--report", help="report file (default WORK/report.txt)")
@@ -378,6 +496,17 @@ def main():
             raise SvfError("the file compares no TDO bit")
         if tck_ns != TCK_NS:
             raise SvfError(f"the file asks for TCK at {tck_ns:g} ns, the replay runs at {TCK_NS:g} ns")
+        status = status_scan(vectors)
+
+        # The injected macro's fail bit is expected set in the status read.
+        forces = []
+        if args.fault:
+            if status is None:
+                raise SvfError(f"the last SDR is not a fully compared {STATUS_BITS}-bit status read")
+            path, bit, address = args.fault
+            fail_bit, kind = MACROS[path]
+            vectors[status[fail_bit]].expected ^= 1
+            forces += fault_force(instance_reference(path, args.netlist), kind, bit, address)
         (work / "vectors.txt").write_text(
             "".join(f"{v.trst_n}{v.tms}{v.tdi}{v.expected}{v.mask}\n" for v in vectors))
 
@@ -389,7 +518,7 @@ def main():
             design = [Path(f).resolve() for f in files] + cell_models(work, kit_only=True)
             ports = read_ports(next(f for f in files if f.endswith("stats_top.sv")), "stats_top")
         bench = work / "svf_replay_bench.v"
-        bench.write_text(bench_text(ports, len(vectors)))
+        bench.write_text(bench_text(ports, len(vectors), running_signal(args.netlist), forces))
         models = [f.resolve() for f in macro_models()]
         if args.stuck:
             models[0] = faulty_package(models[0], args.stuck, work)
@@ -409,20 +538,49 @@ def main():
     except (SvfError, CheckError, OSError, ValueError, KeyError, StopIteration) as error:
         return finish(f"FAIL svf replay cannot run: {error}", 2)
 
-    done = re.search(r"^REPLAYED (\d+) vectors, (\d+) mismatches$", output, re.M)
+    done = re.search(r"^REPLAYED (\d+) vectors$", output, re.M)
+    seen = {int(index): value for index, value in re.findall(r"^TDO (\d+) (\S)$", output, re.M)}
     if simulated.returncode != 0 or done is None or int(done.group(1)) != len(vectors):
         reason = next((l for l in output.splitlines() if l.startswith("NOT READY")), f"see {work / 'sim.log'}")
         return finish(f"FAIL svf replay cannot run: the simulation ended early, {reason}", 2)
+    if sorted(seen) != [i for i, v in enumerate(vectors) if v.mask]:
+        return finish(f"FAIL svf replay cannot run: the bench reported {len(seen)} of {compared} TDO bits", 2)
+    run = re.search(r"^BIST (\d+) runs, (\d+) core cycles$", output, re.M)
+    if run is None:
+        return finish(f"FAIL svf replay cannot run: no BIST cycle count, see {work / 'sim.log'}", 2)
 
     source = "netlist" if args.netlist else "RTL"
-    fault = f", stuck-at-1 fault {args.stuck} in the memory models" if args.stuck else ""
+    if args.stuck:
+        fault = f", stuck-at-1 fault {','.join(map(str, args.stuck))} in every macro of its type"
+    elif args.fault:
+        fault = f", stuck-at-1 bit {args.fault[1]} at address {args.fault[2]} of {args.fault[0]}"
+    else:
+        fault = ""
     lines.append(f"Design: {source}{fault}. TCK {tck_ns:g} ns, {len(vectors)} cycles "
                  f"({len(vectors) * tck_ns / 1000:.2f} us), {compared} TDO bits compared.")
+    lines.append(f"BIST: {run.group(1)} run{'' if run.group(1) == '1' else 's'}, {run.group(2)} core cycles "
+                 f"in all at {CLOCK_PERIODS_NS['clk']:g} ns "
+                 f"({int(run.group(2)) * CLOCK_PERIODS_NS['clk'] / 1000:.2f} us).")
+
+    # Status read after the run
+    word = "".join(seen[i] for i in reversed(status or []))
+    if not word:
+        lines.append("The file ends without a status read.")
+    elif re.fullmatch(r"[01]+", word):
+        value = int(word, 2)
+        names = failing(value)
+        lines.append(f"Status read: {value:08X}, done {value >> DONE_BIT & 1}, failing macros: "
+                     f"{', '.join(names) if names else 'none'}.")
+    else:
+        lines.append(f"Status read: {word} (not every bit is 0 or 1).")
+    if args.fault:
+        lines.append(f"Expected failing macro: {args.fault[0]} (bit {MACROS[args.fault[0]][0]}).")
     lines.append("")
-    mismatches = re.findall(r"^MISMATCH (\d+) (\S)$", output, re.M)
-    for index, seen in mismatches[:40]:
-        vector = vectors[int(index)]
-        lines.append(f"  line {vector.line}, {vector.what}: tdo {seen}, expected {vector.expected}")
+
+    mismatches = [i for i, v in enumerate(vectors) if v.mask and seen[i] != str(v.expected)]
+    for index in mismatches[:40]:
+        vector = vectors[index]
+        lines.append(f"  line {vector.line}, {vector.what}: tdo {seen[index]}, expected {vector.expected}")
     if len(mismatches) > 40:
         lines.append(f"  and {len(mismatches) - 40} more")
     if mismatches:

@@ -41,19 +41,39 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_clocks] block clock pins taken off the tree"
 
+# Clock gates at a strength that drives the first buffer of their subtree
+# without a slow edge. Synthesis maps every gate to ICGx1.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_gate
+  }
+}
+
 # Levels balanced across the clock gate: without it the registers on the
 # free clock sat 150 ps ahead of those behind the gate.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Tree buffers go to the centre of their sinks where they ended up more
+# Leaf buffers go to the centre of their sinks where they ended up more
 # than 20 um from it. One leaf buffer of the top sat 70 um from its seven
-# flops, which saw 86 ps of clock slew at TT.
+# flops, which saw 86 ps of clock slew at TT. Buffers that drive buffers
+# stay, since the first buffer below a clock gate, moved away from the gate,
+# left the gate's weak output on a long wire (134 ps and 244 ps of slew).
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
     continue
   }
   set sum_x 0.0
@@ -265,8 +285,38 @@ dict for {name entries} $memories {
     set arrival $trial
     incr levels
   }
-  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf, %d levels up, at %.1f ps against a mean of %.1f" \
-    $buffer_name $name [$parent getName] [expr {$best_distance / double($dbu)}] $levels $arrival $mean]
+
+  # Delay buffers in front while the SRAM is early. The top's SRAMs set
+  # the earliest clock arrival of the level, 45 ps ahead of its registers.
+  set delays 0
+  set slow_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  while {$mean - $arrival > 10 && $delays < 4} {
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set stage [odb::dbInst_create $block $slow_buffer "${buffer_name}_delay$delays"]
+    set stage_net [odb::dbNet_create $block "${buffer_name}_delay${delays}_clock"]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $source
+    [$stage findITerm Y] connect $stage_net
+    $stage setLocation $buffer_x [expr {$buffer_y + (1 + $delays) * $dbu}]
+    $stage setPlacementStatus PLACED
+    $input disconnect
+    $input connect $stage_net
+    estimate_parasitics -placement
+    set trial [get_property [get_pins $clock_pin] arrival_max_rise]
+    if {abs($trial - $mean) >= abs($arrival - $mean)} {
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      break
+    }
+    set arrival $trial
+    incr delays
+  }
+  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf, %d levels up, %d delay buffers, at %.1f ps against a mean of %.1f" \
+    $buffer_name $name [$parent getName] [expr {$best_distance / double($dbu)}] $levels $delays $arrival $mean]
 }
 
 # Port budgets follow the built tree, so the constraints are read again.
@@ -331,8 +381,13 @@ if {[llength $block_clocks]} {
       set net [add_stage $strong "clock_spine_${inst_name}_$k" $net \
         [list [expr {$port_x + $fraction * ($x - $port_x)}] [expr {$port_y + $fraction * ($y - $port_y)}]]]
     }
+
+    # A strong buffer at the pin itself, so that the block's clock arrives
+    # with the small slew that its timing view was written at
+    set net [add_stage $strong "clock_spine_${inst_name}_pin" $net [list $x $y]]
     $iterm connect $net
-    lappend pins [list $iterm $inst_name $net $x $y]
+    set entry [[$block findInst "clock_spine_${inst_name}_pin"] findITerm A]
+    lappend pins [list $entry $inst_name [$entry getNet] $x $y]
   }
   estimate_parasitics -placement
   set latest 0
@@ -349,7 +404,7 @@ if {[llength $block_clocks]} {
     set count 0
     while {$pin_target - $arrival > 8 && $count < 16} {
       $iterm disconnect
-      set net [add_stage $delay "clock_spine_${inst_name}_delay$count" $net [list $x [expr {$y - (1 + $count) * $dbu}]]]
+      set net [add_stage $delay "clock_spine_${inst_name}_delay$count" $net [list $x [expr {$y - (2 + $count) * $dbu}]]]
       $iterm connect $net
       incr count
       estimate_parasitics -placement
@@ -358,17 +413,27 @@ if {[llength $block_clocks]} {
     puts [format "cts: %s clock pin at %.1f ps after %d delay buffers" $inst_name $arrival $count]
   }
 
-  # Root delay of the top's own tree
-  set target [expr {$pin_target + $inside}]
+  # Root delay of the top's own tree. A strong buffer drives the tree's
+  # root net, and delay buffers go in front of it: a delay buffer that
+  # drove the root net itself gave it 116 ps of slew. The target sits
+  # ROOT_ALLOWANCE ps ahead of the blocks' registers, since the routed top
+  # read its own registers that much later against the routed slices than
+  # this estimate does (flat skew of build T2: 34 ps).
+  set allowance [expr {[info exists ::env(ROOT_ALLOWANCE)] ? $::env(ROOT_ALLOWANCE) : 0}]
+  set target [expr {$pin_target + $inside - $allowance}]
+  set root_net [add_stage $strong "clock_root_driver" $port_net [list $port_x $port_y]]
+  foreach load $tree_loads {
+    $load disconnect
+    $load connect $root_net
+  }
+  set root_input [[$block findInst clock_root_driver] findITerm A]
+  estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
   set count 0
-  set root_net $port_net
   while {$target - $mean > 8 && $count < 24} {
-    set root_net [add_stage $delay "clock_root_delay$count" $root_net [list $port_x [expr {$port_y + (1 + $count) * $dbu}]]]
-    foreach load $tree_loads {
-      $load disconnect
-      $load connect $root_net
-    }
+    set source [$root_input getNet]
+    $root_input disconnect
+    $root_input connect [add_stage $delay "clock_root_delay$count" $source [list $port_x [expr {$port_y + (1 + $count) * $dbu}]]]
     incr count
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk slow]
@@ -376,6 +441,16 @@ if {[llength $block_clocks]} {
   puts [format "cts: blocks' registers at %.1f ps (pins %.1f, %.1f inside), top registers at %.1f after %d root delay buffers" \
     $target $pin_target $inside $mean $count]
   detailed_placement
+}
+
+# Leaf slew with margin under the limit
+if {[info exists ::env(BALANCE_GATES)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  estimate_parasitics -placement
+  split_slow_leaves 40
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: registers' mean at %.1f ps" [mean_clock_arrival clk slow]]
 }
 
 # Time the scan and BIST paths with the mission paths at the core period,

@@ -23,6 +23,7 @@ args = parser.parse_args()
 
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_R"
 PORT_BUFFER_MASTER = "BUFx4_ASAP7_75t_R"
+ROW_PITCH = 10.8
 TAP_CLOCK = "tck"
 
 
@@ -210,7 +211,8 @@ def main():
         elif element["instance"] not in second_stages:
             units.append([element])
 
-    # Hardened blocks: their chain k follows top segment k, in instance order.
+    # Hardened blocks: the RTL joins their chain k in instance order, from
+    # scan_in[k] on, and the level's own segment k follows the last block.
     blocks = []
     for path in args.block_chains:
         definition = json.loads(Path(path).read_text())
@@ -234,9 +236,13 @@ def main():
         raise StitchError(f"block chains are longer than the balanced length {min(targets)}")
 
     # Bands: vertical strips from west to east, one for each chain in the
-    # order of its ports along the edge.
-    order = sorted(range(args.count),
-                   key=lambda k: bterm_centre(f"scan_in[{k}]")[0] + bterm_centre(f"scan_out[{k}]")[0])
+    # order of its ports along the edge. Behind blocks, a segment starts at
+    # the last block and only its scan_out port places it.
+    if blocks:
+        order = sorted(range(args.count), key=lambda k: bterm_centre(f"scan_out[{k}]")[0])
+    else:
+        order = sorted(range(args.count),
+                       key=lambda k: bterm_centre(f"scan_in[{k}]")[0] + bterm_centre(f"scan_out[{k}]")[0])
     units.sort(key=lambda unit: (unit[0]["x"], unit[0]["y"]))
     segments = {}
     taken = 0
@@ -249,19 +255,32 @@ def main():
             band.append(units.pop(0))
         segments[k] = band
 
-    # Each band runs north up its west half and back south down its east
-    # half, so that both ends sit near the ports. Domains go one after the
-    # other, with clk last because the block chains follow it.
+    # Without blocks, each band runs north up its west half and back south
+    # down its east half, so that both ends sit near the ports. Behind
+    # blocks, it starts at the north end and sweeps south in rows, west to
+    # east and back, to end at its scan_out port. Domains go one after the
+    # other, with clk first behind blocks, since the block chains end on clk.
     chains = []
     for k in range(args.count):
-        domains = sorted({unit[0]["domain"] for unit in segments[k]}, key=lambda d: (d == "clk", d))
+        domains = sorted({unit[0]["domain"] for unit in segments[k]},
+                         key=lambda d: (d != "clk", d) if blocks else (d == "clk", d))
         ordered = []
         for domain in domains:
             group = [unit for unit in segments[k] if unit[0]["domain"] == domain]
-            half = (len(group) + 1) // 2
-            west = sorted(group[:half], key=lambda unit: unit[0]["y"])
-            east = sorted(group[half:], key=lambda unit: -unit[0]["y"])
-            ordered += [element for unit in west + east for element in unit]
+            if blocks:
+                rows = {}
+                for unit in group:
+                    rows.setdefault(int(unit[0]["y"] // ROW_PITCH), []).append(unit)
+                for number, row in enumerate(sorted(rows, reverse=True)):
+                    swept = sorted(rows[row], key=lambda unit: unit[0]["x"], reverse=number % 2 == 1)
+                    ordered += [element for unit in swept for element in unit]
+            else:
+                half = (len(group) + 1) // 2
+                west = sorted(group[:half], key=lambda unit: unit[0]["y"])
+                east = sorted(group[half:], key=lambda unit: -unit[0]["y"])
+                ordered += [element for unit in west + east for element in unit]
+        if blocks and ordered and ordered[0]["domain"] != "clk":
+            raise StitchError(f"segment {k} behind the blocks has no clk flop to start on")
         chains.append({"index": k, "scan_in": f"scan_in[{k}]", "scan_out": f"scan_out[{k}]", "flops": ordered})
 
     # Tied outputs can share one net, which write_verilog would then show as
@@ -293,6 +312,22 @@ def main():
         wire = 0.0
         position = bterm_centre(chain["scan_in"])
 
+        # Block chains, as the RTL joins them
+        for inst, definition in blocks:
+            entry = inst.findITerm(chain["scan_in"]).getNet()
+            if entry is None or entry.getName() not in buffered_nets(previous):
+                raise StitchError(f"{inst.getName()}/{chain['scan_in']} is not joined to the chain in the netlist")
+            inner = block_chain(definition, k)
+            records.append({"instance": inst.getName(), "kind": "block", "chain": k,
+                            "length": inner["length"], "inverted": inversions % 2 == 1})
+            inversions += inner["inversions"]
+            exit_pin = inst.findITerm(chain["scan_out"])
+            previous = output_net(exit_pin, f"{inst.getName()}_scan_out_{k}")
+            box = exit_pin.getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+            wire += abs(x - position[0]) + abs(y - position[1])
+            position = (x, y)
+
         for element in chain["flops"]:
             if previous_element and previous_element["domain"] != element["domain"]:
                 previous = add_lockup(f"scan_lockup_{k}_{len(records)}", previous, previous_element, records)
@@ -305,27 +340,12 @@ def main():
             position = (element["x"], element["y"])
             previous_element = element
 
-        # Lockup at the end of the level's own flops, then the block chains.
-        # The latch passes data on the falling edge, so it sits at the pin
-        # that it drives, where the half cycle after it is short: the first
-        # block's scan input, or else the scan output port.
+        # Lockup at the end of the level's own flops. The latch passes data
+        # on the falling edge, so it sits at the scan_out port, where the
+        # half cycle after it is short.
         if previous_element:
-            if blocks:
-                box = blocks[0][0].findITerm(chain["scan_in"]).getBBox()
-                near = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
-            else:
-                near = bterm_centre(chain["scan_out"])
-            previous = add_lockup(f"scan_lockup_{k}", previous, previous_element, records, near)
-        for inst, definition in blocks:
-            reconnect(inst.findITerm(chain["scan_in"]), previous)
-            inner = block_chain(definition, k)
-            records.append({"instance": inst.getName(), "kind": "block", "chain": k,
-                            "length": inner["length"], "inverted": inversions % 2 == 1})
-            inversions += inner["inversions"]
-            previous = output_net(inst.findITerm(chain["scan_out"]), f"{inst.getName()}_scan_out_{k}")
-            x, y = centre(inst)
-            wire += abs(x - position[0]) + abs(y - position[1])
-            position = (x, y)
+            previous = add_lockup(f"scan_lockup_{k}", previous, previous_element, records,
+                                  bterm_centre(chain["scan_out"]))
         drive_port(chain["scan_out"], previous)
         end = bterm_centre(chain["scan_out"])
         wire += abs(end[0] - position[0]) + abs(end[1] - position[1])
@@ -389,11 +409,18 @@ def drive_port(port, net):
 
     entry = None
     source = driver(port_net)
+    last = source
     while source is not None and is_buffer(source.getInst()):
         entry = next(t for t in source.getInst().getITerms() if t.isInputSignal())
         source = driver(entry.getNet()) if entry.getNet() else None
     if entry is not None:
         reconnect(entry, net)
+        # The port drives a wire to the next slice, and the timing view's
+        # arcs are characterized at a small slew there, so the port's own
+        # buffer is never weaker than the stitch's.
+        strong = db.findMaster(PORT_BUFFER_MASTER)
+        if last.getInst().getMaster().getWidth() < strong.getWidth():
+            last.getInst().swapMaster(strong)
         return
 
     # No port buffer: one is added at the port, driven by the chain's last

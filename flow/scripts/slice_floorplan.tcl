@@ -12,7 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
 set margin 1.080
-set utilization 0.53
 
 
 set macros {}
@@ -57,39 +56,29 @@ proc place_slice_macros {core} {
   }
 }
 
-# Outline: 2:1 tall at the target utilization, taps included. The first
-# pass measures the taps, the second sizes the core with them.
+# Outline fixed at RTL freeze: 2:1 tall, sized then for 53% utilization
+# with the taps, 1,559 sites by 624 rows of core.
 set channel 12.0
 set stack_gap 1.08
-set tap_area 0.0
-foreach pass {1 2} {
-  set filled [expr {[area_um2 $cells] + [area_um2 $macros] + $tap_area}]
-  set width [expr {sqrt($filled / $utilization / 2.0)}]
-  set width [expr {round($width / $site_width) * $site_width}]
-  set height [expr {round(2.0 * $width / $row_height) * $row_height}]
-  set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area $core
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-  place_slice_macros $core
+set width [expr {1559 * $site_width}]
+set height [expr {624 * $row_height}]
+set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area $core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+place_slice_macros $core
 
-  # Keep-out of 1 um beside each macro and two rows above and below it
-  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 0.54
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-      lappend taps $inst
-    }
-  }
-  set tap_area [area_um2 $taps]
-  if {$pass == 1} {
-    foreach tap $taps {
-      odb::dbInst_destroy $tap
-    }
+# Keep-out of 1 um beside each macro and two rows above and below it
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 0.54
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps $inst
   }
 }
+set tap_area [area_um2 $taps]
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, taps %.0f um2, utilization %.1f%%" \
   $width $height [area_um2 $cells] [area_um2 $macros] $tap_area \
   [expr {100.0 * ([area_um2 $cells] + [area_um2 $macros] + $tap_area) / ($width * $height)}]]

@@ -1,7 +1,12 @@
 # Top ports and the crossings between clocks
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A session that writes the top's timing view sets ::timing_model_view and
+# leaves the drivers out, since write_timing_model counts a driving cell
+# into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -46,9 +51,9 @@ set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 set test_share [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $test_share [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
-# Each chain ends in slice 3's lockup latch, which passes the last bit on
-# the falling edge. The slice keeps 200 ps after that edge, the wire to the
-# south edge and the port buffer 150 ps, and the tester the rest of the half
+# Each chain ends in the top's lockup latch beside its scan_out port, which
+# passes the last bit on the falling edge. The latch, the port buffer and
+# the wire keep 350 ps after that edge and the tester the rest of the half
 # cycle.
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period - 350}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
