@@ -15,7 +15,7 @@ PLACED_STAGE = 3_2_place
 .PHONY: checks check-slvt check-slvt-slice check-slvt-top check-utilization check-chains
 .PHONY: check-chains-slice check-chains-top check-skew check-flat-timing check-idle-power check-views check-cases
 
-checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views
+checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views check-scan-select
 
 # SLVT share
 check-slvt: check-slvt-slice check-slvt-top
@@ -61,6 +61,14 @@ $(VIEWS)/stats_top_%.txt: $(TOP)/%.odb scripts/flat_views.tcl
 		$(OPENROAD) scripts/flat_views.tcl > $(VIEWS)/stats_top_$*.log 2>&1
 
 FLAT_VIEWS = --slice-views $(FLAT_SLICE_VIEWS) --top-views $(FLAT_TOP_VIEWS)
+
+# Proof behind the top's at-speed exception on the scan data paths, and the
+# same proof with the scan enable left free, which must fail
+.PHONY: check-scan-select
+check-scan-select:
+	mkdir -p $(CHECKS)
+	python3 scripts/prove_scan_select.py --report $(CHECKS)/scan_select.txt
+	python3 scripts/prove_scan_select.py --enable-free --report $(CHECKS)/scan_select_free.txt > /dev/null; test $$? -eq 1
 
 # Core skew across the hierarchy
 check-skew: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt

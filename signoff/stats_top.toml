@@ -174,9 +174,9 @@ reason = "a row pair is counted by beats, 1,024 to a window, so the stream's end
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
+reason = "flops are swapped for scan flops at the floorplan, and the top's own flops are stitched after placement between slice 3's chain ends and scan_out, which the RTL ties low"
 
 # TAP reset in the test modes. The tester holds the core and ring resets
 # high there, so only trst_n crosses.

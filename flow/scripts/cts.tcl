@@ -41,10 +41,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_clocks] block clock pins taken off the tree"
 
-# Clock gates at a strength that drives the first buffer of their subtree
-# without a slow edge. Synthesis maps every gate to ICGx1.
+# Clock gates at the top at a strength that drives the first buffer of
+# their subtree without a slow edge. Synthesis maps every gate to ICGx1.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {
     $inst swapMaster $strong_gate
   }
@@ -56,11 +56,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Leaf buffers go to the centre of their sinks where they ended up more
+# Tree buffers go to the centre of their sinks where they ended up more
 # than 20 um from it. One leaf buffer of the top sat 70 um from its seven
-# flops, which saw 86 ps of clock slew at TT. Buffers that drive buffers
-# stay, since the first buffer below a clock gate, moved away from the gate,
-# left the gate's weak output on a long wire (134 ps and 244 ps of slew).
+# flops, which saw 86 ps of clock slew at TT. At the top only leaf buffers
+# move, since the first buffer below a clock gate, moved away from the
+# gate, left the gate's output on a long wire (134 ps and 244 ps of slew).
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
       set leaf 1
     }
   }
-  if {!$leaf} {
+  if {!$leaf && [info exists ::env(BALANCE_GATES)]} {
     continue
   }
   set sum_x 0.0
@@ -140,11 +140,9 @@ proc driver_of {net} {
   return ""
 }
 
-# At the top, clock gates whose registers arrive late move up the tree,
-# one buffer level at a time, while that brings their registers nearer the
-# mean. The tree builder balanced the streamer's gate (1,654 registers)
-# about 100 ps behind the other registers. The slice's one gate holds
-# nearly all its registers and is left where the tree builder put it.
+# At the top, the gated branches are balanced to the free clock. The
+# slice's one gate holds nearly all its registers and is left where the
+# tree builder put it.
 proc gated_mean {net} {
   set sum 0.0
   set count 0
@@ -175,16 +173,69 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+# Registers on the free clock, which the gated branches are balanced to
+proc subtree_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {![$master isBlock]} {
+        lappend pins [get_full_name [get_pins [$iterm getName]]]
+      }
+    }
   }
+  return $pins
+}
+
+proc free_clock_mean {gates} {
+  set gated [dict create]
+  foreach gate $gates {
+    foreach pin [subtree_pins [[$gate findITerm GCLK] getNet]] {
+      dict set gated $pin 1
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[dict exists $gated $name] || ![regexp {^(SDF|DFF|DLL|DHL)} $cell]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : [mean_clock_arrival clk slow]}]
+}
+
+# Each gate moves up the tree while its registers are late against those
+# on the free clock, or gets delay buffers in front while they are early.
+# The tree builder balances levels, not delays, and left the gated branches
+# from 100 ps behind (the streamer's) to 30 ps ahead of the free clock.
+set gates {}
+foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"
+      && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set gate_delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach inst $gates {
   set clock_input [$inst findITerm CLK]
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL" || [$clock_input getNet] eq "NULL"} {
-    continue
-  }
-  set excess [expr {[gated_mean $gated] - [mean_clock_arrival clk slow]}]
+  set reference [free_clock_mean $gates]
+  set excess [expr {[gated_mean $gated] - $reference}]
   set levels 0
   while {$excess > 20 && $levels < 8} {
     set source [driver_of [$clock_input getNet]]
@@ -196,7 +247,7 @@ foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}
     $clock_input disconnect
     $clock_input connect $higher
     estimate_parasitics -placement
-    set trial [expr {[gated_mean $gated] - [mean_clock_arrival clk slow]}]
+    set trial [expr {[gated_mean $gated] - [free_clock_mean $gates]}]
     if {abs($trial) >= abs($excess)} {
       $clock_input disconnect
       $clock_input connect $current
@@ -205,7 +256,34 @@ foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}
     set excess $trial
     incr levels
   }
-  puts [format "cts: %s %d levels up, its registers %.1f ps from the mean" [$inst getName] $levels $excess]
+  set delays 0
+  lassign [$inst getLocation] gate_x gate_y
+  while {$excess < -10 && $delays < 6} {
+    set current [$clock_input getNet]
+    set stage [odb::dbInst_create $block $gate_delay "clock_gate_delay_[string map {. _} [$inst getName]]_$delays"]
+    set stage_net [odb::dbNet_create $block "clock_gate_delay_[string map {. _} [$inst getName]]_${delays}_clock"]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $current
+    [$stage findITerm Y] connect $stage_net
+    $stage setLocation $gate_x [expr {$gate_y + (1 + $delays) * $dbu}]
+    $stage setPlacementStatus PLACED
+    $clock_input disconnect
+    $clock_input connect $stage_net
+    estimate_parasitics -placement
+    set trial [expr {[gated_mean $gated] - [free_clock_mean $gates]}]
+    if {abs($trial) >= abs($excess)} {
+      $clock_input disconnect
+      $clock_input connect $current
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      estimate_parasitics -placement
+      break
+    }
+    set excess $trial
+    incr delays
+  }
+  puts [format "cts: %s %d levels up, %d delay buffers, its registers %.1f ps from the free clock's" \
+    [$inst getName] $levels $delays $excess]
 }
 estimate_parasitics -placement
 
@@ -286,12 +364,13 @@ dict for {name entries} $memories {
     incr levels
   }
 
-  # Delay buffers in front while the SRAM is early. The top's SRAMs set
-  # the earliest clock arrival of the level, 45 ps ahead of its registers.
+  # At the top, delay buffers in front while the SRAM is early. The top's
+  # SRAMs set the earliest clock arrival of the level, 45 ps ahead of its
+  # registers.
   set delays 0
   set slow_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   lassign [$buffer getLocation] buffer_x buffer_y
-  while {$mean - $arrival > 10 && $delays < 4} {
+  while {[info exists ::env(BALANCE_GATES)] && $mean - $arrival > 10 && $delays < 4} {
     set input [$buffer findITerm A]
     set source [$input getNet]
     set stage [odb::dbInst_create $block $slow_buffer "${buffer_name}_delay$delays"]
@@ -315,8 +394,8 @@ dict for {name entries} $memories {
     set arrival $trial
     incr delays
   }
-  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf, %d levels up, %d delay buffers, at %.1f ps against a mean of %.1f" \
-    $buffer_name $name [$parent getName] [expr {$best_distance / double($dbu)}] $levels $delays $arrival $mean]
+  puts [format "cts: %s on %s from %s, %.1f um from the nearest leaf, %d levels up, at %.1f ps against a mean of %.1f" \
+    $buffer_name $name [$parent getName] [expr {$best_distance / double($dbu)}] $levels $arrival $mean]
 }
 
 # Port budgets follow the built tree, so the constraints are read again.

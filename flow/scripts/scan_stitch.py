@@ -409,18 +409,11 @@ def drive_port(port, net):
 
     entry = None
     source = driver(port_net)
-    last = source
     while source is not None and is_buffer(source.getInst()):
         entry = next(t for t in source.getInst().getITerms() if t.isInputSignal())
         source = driver(entry.getNet()) if entry.getNet() else None
     if entry is not None:
         reconnect(entry, net)
-        # The port drives a wire to the next slice, and the timing view's
-        # arcs are characterized at a small slew there, so the port's own
-        # buffer is never weaker than the stitch's.
-        strong = db.findMaster(PORT_BUFFER_MASTER)
-        if last.getInst().getMaster().getWidth() < strong.getWidth():
-            last.getInst().swapMaster(strong)
         return
 
     # No port buffer: one is added at the port, driven by the chain's last

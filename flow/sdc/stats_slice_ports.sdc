@@ -51,15 +51,13 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 # crosses between slices in the low half of the cycle. Out of this slice,
 # the latch, the port buffer and the wire to the pin keep 200 ps after the
 # falling edge and the top the rest of the half cycle. Into this slice, the
-# neighbour's latch and the wire take 150 ps after the falling edge. Both
-# budgets count from the falling edge, so the half cycle covers hold and
-# the slice needs no delay cells on its scan inputs. The first slice of each
-# chain is fed from the top's scan port, and the top pads that path against
-# this view's hold arc.
+# neighbour's latch and the wire take 150 ps after the falling edge. The
+# minimum stays at the rising edge, as for every input, since slice 0 is fed
+# from the tester's scan_in, so the scan inputs carry hold delay cells.
 set scan_keep 200
 set scan_top 150
-set_input_delay {*}$outside -clock_fall -max $scan_top [get_ports scan_in*]
-set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {0.5 * $core_period + $scan_top}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.5 * $core_period - $scan_keep}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
