@@ -73,8 +73,10 @@ LAYOUT_THREADS = 8
 OPENROAD_LAYOUT = openroad -no_init -exit -threads $(LAYOUT_THREADS)
 # Hold margins in ps. Flat timing reads hold inside a block a few ps worse
 # than the block alone, and the first routed slice missed by 5.6 ps at 10.
+# The top's far registers (the streamer's return data) read their clock
+# 21 ps later once routed than at global route, and missed by 6 ps at 15.
 SLICE_HOLD_MARGIN = 20
-TOP_HOLD_MARGIN = 15
+TOP_HOLD_MARGIN = 25
 
 .PHONY: slice-cts
 slice-cts: $(SLICE)/4_cts.odb
@@ -123,8 +125,11 @@ $(SLICE)/stats_slice.lef: $(SLICE)/6_final.odb flow/scripts/abstract.tcl
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/abstract.tcl > $(SLICE)/7_abstract.log 2>&1
 
 # One corner a session
-$(SLICE)/stats_slice_%.lib: $(SLICE)/6_final.odb flow/scripts/timing_model.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc
+$(SLICE)/stats_slice_%.lib: $(SLICE)/6_final.odb flow/scripts/timing_model.tcl flow/scripts/timing_margins.tcl \
+		flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc flow/sdc/stats_slice_derates.sdc
 	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/7_model_$*.log 2>&1
+	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_margins.tcl > $(SLICE)/7_margins_$*.log 2>&1 || \
+		{ rm -f $@; exit 1; }
 
 # The top is built on the slice's views. Their digest changes only when
 # their content does, so a slice rebuilt to the same views leaves the top
@@ -202,11 +207,11 @@ top-final-image: $(TOP)/6_final.png
 top: top-gds top-final-image
 
 $(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(SLICE_VIEWS_DIGEST)
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 ROOT_ALLOWANCE=30 \
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 ROOT_ALLOWANCE=40 BLOCK_EARLY_DERATE=0.90 \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" \
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" BLOCK_EARLY_DERATE=0.90 \
 		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(TOP)/5_1_grt.log 2>&1
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl

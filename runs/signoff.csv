@@ -1,8 +1,8 @@
 name,figure,value
-stats_slice,bench_cycles,24393
-stats_slice,bench_idle_end_ns,17182.9
-stats_slice,bench_idle_start_ns,15296.9
-stats_slice,bench_pd_row_cycles,1982
+stats_slice,bench_cycles,34340
+stats_slice,bench_idle_end_ns,26562.9
+stats_slice,bench_idle_start_ns,24676.9
+stats_slice,bench_pd_row_cycles,3900
 stats_slice,bench_peak_end_ns,8519.53
 stats_slice,bench_peak_start_ns,4660.78
 stats_slice,bench_pixel_stall_cycles,0

@@ -13,10 +13,14 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CORNERS = ["slow", "typical", "fast"]
+PARTS = ["context", "levels", "constraints"]
 TOP_MODES = ["func", "shift", "capture", "bist", "tap"]
 SDC_MODES = {"stats_slice": ["func", "capture", "bist", "shift"],
              "stats_top": ["func", "capture", "bist", "tap", "shift"]}
 LOADS = {"stats_slice": 3, "stats_top": 5}
+# Ports that the session writing each view times on the shift period, as
+# TEST_PORTS in the Makefile
+TEST_PORTS = {"stats_slice": "test_mode scan_en", "stats_top": "test_mode scan_en trst_n"}
 SESSION_SECONDS = 1800
 
 SLICE_GROUPS = [
@@ -71,6 +75,23 @@ CRPR_LIMIT = 1.0
 
 class CheckError(Exception):
     pass
+
+
+def hold_false(level, sdc_dir):
+    """Ports whose hold checks the level's mission-mode constraints declare
+    false, from those constraints and the files that they source."""
+    top = Path(sdc_dir) / f"{level}_func.sdc"
+    if not top.is_file():
+        raise CheckError(f"no constraints {top}")
+    files = [top] + [Path(sdc_dir) / name for name in
+                     re.findall(r"^source \[file join \$sdc_dir (\S+)\]", top.read_text(), re.M)]
+    ports = set()
+    for path in files:
+        if not path.is_file():
+            raise CheckError(f"{top} sources {path}, which is missing")
+        for names in re.findall(r"^set_false_path -hold -from \[get_ports \{?([^]}]+)\}?\]\s*$", path.read_text(), re.M):
+            ports.update(names.split())
+    return ports
 
 
 def group_of(level, pin):
@@ -174,10 +195,12 @@ def clock_slews(path):
     return {key[0]: value["slew"] for key, value in read_pins(path).items() if key[1] == "clk"}
 
 
-def compare(level, flat, view, offset=0.0):
+def compare(level, flat, view, offset=0.0, declared=()):
     """Per port group, the worst slack of each analysis and the pin where the
     view is most optimistic. Setup and hold differences are view minus flat,
-    so a positive figure is optimism."""
+    so a positive figure is optimism. A hold check that the view leaves out
+    at a port in declared, whose hold the level's constraints declare false,
+    is listed with its flat slack instead."""
     groups = {}
     for key, measured in flat.items():
         if key not in view:
@@ -195,11 +218,14 @@ def compare(level, flat, view, offset=0.0):
             hold -= sign * offset
 
         entry = groups.setdefault(group, {"flat": [math.inf, math.inf], "view": [math.inf, math.inf],
-                                          "optimism": None})
+                                          "optimism": None, "declared": []})
         for index, (reference, model) in enumerate(((setup, modelled["setup"]), (hold, modelled["hold"]))):
             entry["flat"][index] = min(entry["flat"][index], reference)
             entry["view"][index] = min(entry["view"][index], model)
             if math.isinf(reference):
+                continue
+            if index == 1 and math.isinf(model) and re.sub(r"\[\d+\]$", "", key[1]) in declared:
+                entry["declared"].append({"pin": "/".join(key), "slack": reference})
                 continue
             difference = model - reference
             if entry["optimism"] is None or difference > entry["optimism"]["value"]:
@@ -213,9 +239,11 @@ def compare(level, flat, view, offset=0.0):
 
 def merge(total, groups, label):
     for group, entry in groups.items():
-        into = total.setdefault(group, {"flat": [math.inf, math.inf], "view": [math.inf, math.inf], "optimism": None})
+        into = total.setdefault(group, {"flat": [math.inf, math.inf], "view": [math.inf, math.inf], "optimism": None,
+                                        "declared": []})
         for side in ("flat", "view"):
             into[side] = [min(a, b) for a, b in zip(into[side], entry[side])]
+        into["declared"] += [dict(item, mode=label) for item in entry["declared"]]
         optimism = entry["optimism"]
         if optimism is not None and (into["optimism"] is None or optimism["value"] > into["optimism"]["value"]):
             into["optimism"] = dict(optimism, mode=label)
@@ -231,6 +259,26 @@ def table(header, rows):
     lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)), rule]
     lines += ["  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)) for row in rows]
     lines.append(rule)
+    return lines
+
+
+def declared_items(corner, level, groups, failures, context):
+    """One line for each group's hold checks that the view leaves out as
+    declared false, with the worst flat slack, which must be met."""
+    lines = []
+    for name, _ in GROUPS[level]:
+        items = groups.get(name, {}).get("declared", [])
+        if not items:
+            continue
+        worst = min(items, key=lambda item: item["slack"])
+        where = f"{worst['pin']}" + (f", {worst['mode']}" if worst.get("mode") else "")
+        verdict = "met" if worst["slack"] >= 0 else "VIOLATED"
+        lines.append(f"{context} {name} {corner}: no hold arc in the view, since the level's constraints declare "
+                     f"hold false there; flat hold slack {worst['slack']:.1f} ps at {where}, the worst of {len(items)}, "
+                     f"{verdict}")
+        if worst["slack"] < 0:
+            failures.append(f"{context} {name} {corner} (flat hold slack {worst['slack']:.1f} ps at {worst['pin']}, "
+                            "declared false in the view)")
     return lines
 
 
@@ -268,6 +316,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL_MODE=FILE",
                         help="read FILE in place of one mode's constraints")
     parser.add_argument("--sdc-dir", default="flow/sdc")
+    parser.add_argument("--parts", nargs="+", choices=PARTS, default=PARTS,
+                        help="the slices in the top's context, each level alone, the constraints")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest optimism of a view in ps")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--work", default="build/checks/views_check")
@@ -324,6 +374,7 @@ def main():
                 raise CheckError(f"no top mode {mode}")
         for level, prefix in (("stats_slice", args.slice_views), ("stats_top", args.top_views)):
             wrapper(level, prefix + ".v", work / f"{level}_view.v")
+        declared = {level: hold_false(level, args.sdc_dir) for level in SDC_MODES}
     except (CheckError, OSError) as error:
         return finish(f"FAIL view check cannot run: {error}")
 
@@ -348,7 +399,7 @@ def main():
             raise CheckError(f"{name}: no reference register of clk, see {work / name}_flat.log")
         offset = arrival["reference_view"][1] - arrival["reference"][1]
         groups = compare("stats_slice", read_pins(work / f"{name}_flat.pins"), read_pins(work / f"{name}_view.pins"),
-                         offset)
+                         offset, declared["stats_slice"])
         return {"groups": groups, "offset": offset, "flat_reference": arrival["reference"][0],
                 "view_reference": arrival["reference_view"][0], "seconds": view_seconds + flat_seconds,
                 "clock": clock_slews(work / f"{name}_flat.pins"),
@@ -361,12 +412,14 @@ def main():
         for analysis in ("netlist", "view"):
             name = f"level_{level}_{corner}_{analysis}"
             env = dict(common, PART="level", LEVEL=level, ANALYSIS=analysis, CORNER=corner, LOAD=str(LOADS[level]),
-                       LEVEL_LIB=libs[level, corner], WRAPPER=str(work / f"{level}_view.v"), OUTPUT=str(work / name))
+                       LEVEL_LIB=libs[level, corner], WRAPPER=str(work / f"{level}_view.v"), OUTPUT=str(work / name),
+                       TEST_PORTS=TEST_PORTS[level], HOLD_FALSE=" ".join(sorted(declared[level])))
             lines, spent = session(name, env, work)
             seconds += spent
             crpr.append(crpr_spread(lines))
             results[analysis] = read_pins(work / f"{name}.pins")
-        return {"groups": compare(level, results["netlist"], results["view"]), "seconds": seconds, "crpr": crpr}
+        return {"groups": compare(level, results["netlist"], results["view"], declared=declared[level]),
+                "seconds": seconds, "crpr": crpr}
 
     def constraints(level, mode):
         name = f"sdc_{level}_{mode}"
@@ -377,9 +430,13 @@ def main():
         findings = [line for line in results if line.startswith("sdc finding") or line.startswith("sdc error")]
         return {"findings": findings, "seconds": seconds}
 
-    tasks = [("context", corner, mode) for corner in args.corners for mode in args.modes]
-    tasks += [("level", level, corner) for level in ("stats_slice", "stats_top") for corner in args.corners]
-    tasks += [("sdc", level, mode) for level, modes in SDC_MODES.items() for mode in modes]
+    tasks = []
+    if "context" in args.parts:
+        tasks += [("context", corner, mode) for corner in args.corners for mode in args.modes]
+    if "levels" in args.parts:
+        tasks += [("level", level, corner) for level in ("stats_slice", "stats_top") for corner in args.corners]
+    if "constraints" in args.parts:
+        tasks += [("sdc", level, mode) for level, modes in SDC_MODES.items() for mode in modes]
     runners = {"context": context, "level": level, "sdc": constraints}
 
     def run(task):
@@ -396,81 +453,96 @@ def main():
     failures = []
 
     # Slices in context
-    lines.append("Slices in the top's context")
-    lines.append("---------------------------")
-    lines.append("")
-    lines.append(f"Flat: netlists and SPEF of {args.slice_views} under each slice of {args.top_views}. "
-                 f"View: {args.slice_libs} in place of the slice. Worst slack over the paths through every pin of "
-                 f"the four slices, over the modes {', '.join(args.modes)}. Optimism is the view's slack less the "
-                 "flat slack at one pin; the slew is the flat run's at the first cell behind an input pin or at the "
-                 "loads of an output pin.")
-    lines.append("")
-    rows = []
-    notes = []
-    for corner in args.corners:
-        total = {}
-        for mode in args.modes:
-            result = done.get(("context", corner, mode))
-            if result is None:
-                continue
-            merge(total, result["groups"], mode)
-            notes.append(f"{corner} {mode}: clk port budgets count from {result['view_reference']} in the view and "
-                         f"{result['flat_reference']} flat, {result['offset']:+.1f} ps apart")
-        rows += group_rows(corner, "stats_slice", total, args.tolerance, failures, "slice in context")
-    header = ["corner", "group", "setup flat", "setup view", "hold flat", "hold view", "optimism", "at pin", "mode",
-              "slew"]
-    lines += table(header, rows)
-    lines.append("")
-    lines.append("Slack, optimism and slew in ps. Where the paths through a slice pin all start or end at ports of "
-                 "the top, the flat slack is taken against the view's reference register, by the offsets below. "
-                 "A pin marked * has paths to both ports and cells, and is not adjusted.")
-    lines.append("")
-    lines += [f"- {note}" for note in notes]
-    slews = []
-    for corner in args.corners:
-        result = done.get(("context", corner, args.modes[0]))
-        if result is not None:
-            slews.append(f"{corner} " + ", ".join(f"{instance} {slew:.0f}" for instance, slew in
-                                                  sorted(result["clock"].items())))
-    lines.append(f"- clk slew at the first cells inside each slice ({args.modes[0]}, ps): " + "; ".join(slews))
-    lines.append("")
+    if "context" in args.parts:
+        lines.append("Slices in the top's context")
+        lines.append("---------------------------")
+        lines.append("")
+        lines.append(f"Flat: netlists and SPEF of {args.slice_views} under each slice of {args.top_views}. "
+                     f"View: {args.slice_libs} in place of the slice. Worst slack over the paths through every pin of "
+                     f"the four slices, over the modes {', '.join(args.modes)}. Optimism is the view's slack less the "
+                     "flat slack at one pin; the slew is the flat run's at the first cell behind an input pin or at the "
+                     "loads of an output pin.")
+        lines.append("")
+        rows = []
+        notes = []
+        declared_lines = []
+        for corner in args.corners:
+            total = {}
+            for mode in args.modes:
+                result = done.get(("context", corner, mode))
+                if result is None:
+                    continue
+                merge(total, result["groups"], mode)
+                notes.append(f"{corner} {mode}: clk port budgets count from {result['view_reference']} in the view and "
+                             f"{result['flat_reference']} flat, {result['offset']:+.1f} ps apart")
+            rows += group_rows(corner, "stats_slice", total, args.tolerance, failures, "slice in context")
+            declared_lines += declared_items(corner, "stats_slice", total, failures, "slice in context")
+        header = ["corner", "group", "setup flat", "setup view", "hold flat", "hold view", "optimism", "at pin", "mode",
+                  "slew"]
+        lines += table(header, rows)
+        lines.append("")
+        lines.append("Slack, optimism and slew in ps. Where the paths through a slice pin all start or end at ports of "
+                     "the top, the flat slack is taken against the view's reference register, by the offsets below. "
+                     "A pin marked * has paths to both ports and cells, and is not adjusted.")
+        lines.append("")
+        lines += [f"- {note}" for note in notes]
+        lines += [f"- {line}" for line in declared_lines]
+        slews = []
+        for corner in args.corners:
+            result = done.get(("context", corner, args.modes[0]))
+            if result is not None:
+                slews.append(f"{corner} " + ", ".join(f"{instance} {slew:.0f}" for instance, slew in
+                                                      sorted(result["clock"].items())))
+        lines.append(f"- clk slew at the first cells inside each slice ({args.modes[0]}, ps): " + "; ".join(slews))
+        lines.append("")
 
     # Levels alone
-    lines.append("Each level alone")
-    lines.append("----------------")
-    lines.append("")
-    lines.append("Netlist and SPEF (the top flat through the slices) against the level's view in a wrapper, both "
-                 "with port delays of zero, 40 ps on data inputs, 20 ps on the clocks and the level's output load "
-                 f"({LOADS['stats_slice']} fF slice, {LOADS['stats_top']} fF top). "
-                 f"Views: {args.slice_libs} and {args.top_libs}.")
-    lines.append("")
-    rows = []
-    for level_name in ("stats_slice", "stats_top"):
-        for corner in args.corners:
-            result = done.get(("level", level_name, corner))
-            if result is not None:
-                rows += [[level_name] + row[:-2] + row[-1:] for row in
-                         group_rows(corner, level_name, result["groups"], args.tolerance, failures, level_name)]
-    header = ["level", "corner", "group", "setup netlist", "setup view", "hold netlist", "hold view", "optimism",
-              "at port", "slew"]
-    lines += table(header, rows)
-    lines.append("")
+    if "levels" in args.parts:
+        lines.append("Each level alone")
+        lines.append("----------------")
+        lines.append("")
+        lines.append("Netlist and SPEF (the top flat through the slices) against the level's view in a wrapper, both "
+                     "with port delays of zero, 40 ps on data inputs, 20 ps on clk and the level's output load "
+                     f"({LOADS['stats_slice']} fF slice, {LOADS['stats_top']} fF top), and with the exceptions of the "
+                     "session that wrote the view: 10 ns from the test ports "
+                     f"({TEST_PORTS['stats_slice']} slice, {TEST_PORTS['stats_top']} top) and no hold check from the "
+                     "ports whose hold the level's constraints declare false "
+                     f"({', '.join(sorted(declared['stats_slice']))} slice, {', '.join(sorted(declared['stats_top']))} "
+                     f"top). Views: {args.slice_libs} and {args.top_libs}.")
+        lines.append("")
+        rows = []
+        declared_lines = []
+        for level_name in ("stats_slice", "stats_top"):
+            for corner in args.corners:
+                result = done.get(("level", level_name, corner))
+                if result is not None:
+                    rows += [[level_name] + row[:-2] + row[-1:] for row in
+                             group_rows(corner, level_name, result["groups"], args.tolerance, failures, level_name)]
+                    declared_lines += declared_items(corner, level_name, result["groups"], failures, level_name)
+        header = ["level", "corner", "group", "setup netlist", "setup view", "hold netlist", "hold view", "optimism",
+                  "at port", "slew"]
+        lines += table(header, rows)
+        lines.append("")
+        if declared_lines:
+            lines += [f"- {line}" for line in declared_lines]
+            lines.append("")
 
     # Constraints
-    lines.append("Constraints read onto the routed netlists")
-    lines.append("-----------------------------------------")
-    lines.append("")
-    rows = []
-    for (level_name, mode), path in sdcs.items():
-        result = done.get(("sdc", level_name, mode))
-        if result is None:
-            continue
-        findings = result["findings"]
-        rows.append([level_name, mode, path, "clean" if not findings else f"{len(findings)} findings, first: {findings[0]}"])
-        if findings:
-            failures.append(f"{path}: {findings[0]}")
-    lines += table(["level", "mode", "constraints", "result"], rows)
-    lines.append("")
+    if "constraints" in args.parts:
+        lines.append("Constraints read onto the routed netlists")
+        lines.append("-----------------------------------------")
+        lines.append("")
+        rows = []
+        for (level_name, mode), path in sdcs.items():
+            result = done.get(("sdc", level_name, mode))
+            if result is None:
+                continue
+            findings = result["findings"]
+            rows.append([level_name, mode, path, "clean" if not findings else f"{len(findings)} findings, first: {findings[0]}"])
+            if findings:
+                failures.append(f"{path}: {findings[0]}")
+        lines += table(["level", "mode", "constraints", "result"], rows)
+        lines.append("")
 
     # Slack at pins against path searches
     spreads = [spread for result in done.values() for spread in result.get("crpr", [])]
@@ -496,6 +568,9 @@ def main():
     if failures:
         return finish(f"FAIL view check: {len(failures)} findings over {args.tolerance:.0f} ps or in the constraints, "
                       f"first {'; '.join(failures[:3])}")
+    if set(args.parts) != set(PARTS):
+        return finish(f"PASS view check of {', '.join(args.parts)} only: every view within {args.tolerance:.0f} ps "
+                      "of flat timing where timed, and every constraint matched where read")
     return finish(f"PASS view check: every view within {args.tolerance:.0f} ps of flat timing, and every "
                   "constraint matched")
 

@@ -203,8 +203,8 @@ if {$part eq "context"} {
 }
 
 # One level alone, by its netlist or by its view in a wrapper, under the
-# same port constraints: 40 ps on data inputs, 20 ps on the clocks, the
-# level's own output load, and port delays of zero from each port's clock.
+# same port constraints: 40 ps on data inputs, 20 ps on clk, the level's
+# own output load, and port delays of zero from each port's clock.
 if {$part eq "level"} {
   set level $::env(LEVEL)
   set analysis $::env(ANALYSIS)
@@ -245,9 +245,19 @@ if {$part eq "level"} {
       set_output_delay 0 -clock $clock $port
     }
   }
+  # Input slews of the session that wrote the view, which leaves ring_clk
+  # and tck ideal
   set_input_transition 40 [all_inputs -no_clocks]
-  set_input_transition 20 [get_ports -quiet {clk ring_clk tck}]
+  set_input_transition 20 [get_ports clk]
   set_load $::env(LOAD) [all_outputs]
+
+  # Exceptions of the session that wrote the view. Its arcs from the test
+  # ports are timed against the shift period, and it has no hold arc from
+  # the ports whose hold the level's constraints declare false.
+  set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
+  if {$::env(HOLD_FALSE) ne ""} {
+    set_false_path -hold -from [get_ports $::env(HOLD_FALSE)]
+  }
   sta::set_crpr_enabled 0
 
   set file [open $output.pins w]

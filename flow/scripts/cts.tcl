@@ -496,8 +496,9 @@ if {[llength $block_clocks]} {
   # root net, and delay buffers go in front of it: a delay buffer that
   # drove the root net itself gave it 116 ps of slew. The target sits
   # ROOT_ALLOWANCE ps ahead of the blocks' registers, since the routed top
-  # read its own registers that much later against the routed slices than
-  # this estimate does (flat skew of build T2: 34 ps).
+  # read its own registers later against the routed slices than this
+  # estimate does (flat skew: 34 ps in build T2, and 13 ps more in build T4
+  # on an allowance of 30).
   set allowance [expr {[info exists ::env(ROOT_ALLOWANCE)] ? $::env(ROOT_ALLOWANCE) : 0}]
   set target [expr {$pin_target + $inside - $allowance}]
   set root_net [add_stage $strong "clock_root_driver" $port_net [list $port_x $port_y]]
@@ -540,6 +541,14 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # Test mode and scan enable never change during an at-speed cycle, so their
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
+
+# The slices' timing views hold one clock-to-output table for the latest
+# arrival, so hold at their outputs reads optimistic (flat timing of build
+# T4 read -10.8 ps at FF on slice readout data into the streamer). Repair
+# here takes the slices' arcs a further 5% early.
+if {[info exists ::env(BLOCK_EARLY_DERATE)]} {
+  set_timing_derate -early -cell_delay $::env(BLOCK_EARLY_DERATE) [get_cells -filter "ref_name == stats_slice" *]
+}
 
 # No hold buffer on the histogram macros' write data. Those nets close the
 # one-cycle update loop, so hold is repaired on the forwarding register and

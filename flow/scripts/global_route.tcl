@@ -15,6 +15,14 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 
+# The slices' timing views hold one clock-to-output table for the latest
+# arrival, so hold at their outputs reads optimistic (flat timing of build
+# T4 read -10.8 ps at FF on slice readout data into the streamer). Repair
+# here takes the slices' arcs a further 5% early.
+if {[info exists ::env(BLOCK_EARLY_DERATE)]} {
+  set_timing_derate -early -cell_delay $::env(BLOCK_EARLY_DERATE) [get_cells -filter "ref_name == stats_slice" *]
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAYER_RC)]} {
   foreach {layer resistance} $::env(LAYER_RC) {

@@ -259,11 +259,12 @@ def main():
     # down its east half, so that both ends sit near the ports. Behind
     # blocks, it starts at the north end and sweeps south in rows, west to
     # east and back, to end at its scan_out port. Domains go one after the
-    # other, with clk first behind blocks, since the block chains end on clk.
+    # other with clk last, so that every chain ends on clk at scan_out, as
+    # the port is timed. Behind blocks, the last block's own end latch
+    # covers a change to another clock.
     chains = []
     for k in range(args.count):
-        domains = sorted({unit[0]["domain"] for unit in segments[k]},
-                         key=lambda d: (d != "clk", d) if blocks else (d == "clk", d))
+        domains = sorted({unit[0]["domain"] for unit in segments[k]}, key=lambda d: (d == "clk", d))
         ordered = []
         for domain in domains:
             group = [unit for unit in segments[k] if unit[0]["domain"] == domain]
@@ -279,8 +280,6 @@ def main():
                 west = sorted(group[:half], key=lambda unit: unit[0]["y"])
                 east = sorted(group[half:], key=lambda unit: -unit[0]["y"])
                 ordered += [element for unit in west + east for element in unit]
-        if blocks and ordered and ordered[0]["domain"] != "clk":
-            raise StitchError(f"segment {k} behind the blocks has no clk flop to start on")
         chains.append({"index": k, "scan_in": f"scan_in[{k}]", "scan_out": f"scan_out[{k}]", "flops": ordered})
 
     # Tied outputs can share one net, which write_verilog would then show as
