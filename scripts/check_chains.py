@@ -49,13 +49,14 @@ def judge(chain, block_lengths, faults):
     if own_end is not None and (own_end + 1 >= len(elements) or elements[own_end + 1]["kind"] != "lockup"):
         faults.append(f"chain {k}: the level's own segment does not end in a lockup latch")
 
-    # Top chain k ends in slice chain k of slices 0 to 3.
+    # Top chain k starts with slice chain k of slices 0 to 3, which the RTL
+    # joins from scan_in[k] on.
     if block_lengths is not None:
         names = [e["instance"] for e in blocks]
         if names != BLOCKS:
             faults.append(f"chain {k}: passes the slices as {names}, expected {BLOCKS}")
-        if blocks and elements[-len(blocks):] != blocks:
-            faults.append(f"chain {k}: the slice chains are not at its end")
+        if blocks and elements[:len(blocks)] != blocks:
+            faults.append(f"chain {k}: the slice chains are not at its head")
         for element in blocks:
             if element.get("chain") != k:
                 faults.append(f"chain {k}: takes chain {element.get('chain')} of {element['instance']}")

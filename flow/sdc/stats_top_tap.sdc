@@ -16,8 +16,9 @@ set_case_analysis 1 [get_pins {u_mbist.bist_mode$_*/QN}]
 # timed at 10 ns. Here scan_en is held at 0, so every scan flop takes D and
 # its scan input changes nothing (scripts/prove_scan_select.py proves it for
 # every scan flop of the kit). The chain paths through the slices' scan pins
-# are therefore not timed for setup at the core period. Hold stays timed.
-set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_slice*/scan_out[*]}]
+# into clk registers are therefore not timed for setup at the core period.
+# Hold stays timed, and the crossing into ring_clk keeps its bound.
+set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_slice*/scan_out[*]}] -to [get_clocks clk]
 
 source [file join $sdc_dir stats_top_derates.sdc]
 source [file join $sdc_dir stats_top_ports.sdc]
