@@ -10,9 +10,9 @@ processor carries three engines, one for each concurrent camera, and each is
 placed whole, with nothing of the chip placed or routed inside it.
 
 Figures here are the specification's or name the build that gave them, with
-builds lettered as in the run record *Second pass: both levels routed and
-signed off*. Where the builds under way will change a figure, the limit is
-given here and the measured value is in the README's table of targets.
+builds lettered as in the run records *Second pass* and *Third pass* (slice
+build C and top build T5 are the delivered ones). Measured results against
+the targets are in the README's table.
 
 
 Outline and layers
@@ -27,7 +27,8 @@ fixed at RTL freeze (1,559 sites by 624 rows of core). The strip is 65 um
 tall, or more where the top's cells at 53% need it, and they needed only
 about 38 um in the first synthesis. Every core sits 1.08 um inside its die
 edge. So the outline does not move with the cell count, and the routed DEF of
-build T2 gives it as 377.622 x 237.870 um (0.090 mm2).
+build T5 gives it as 377.622 x 237.870 um (0.090 mm2), as for every build
+since the first.
 
 Slices route signals on M2 to M6 and the top on M2 to M7. M7 also carries
 supply straps, which cross the slices and meet their M6 supply pins. M8 and
@@ -43,7 +44,7 @@ halo in the top's power grid.
    * - edge
      - layer
      - ports
-     - span in build T2
+     - span in builds T2 to T5
    * - west
      - M4
      - ``pix0_*`` to ``pix3_*`` and ``pd_*`` (116 pins), at the top of the
@@ -72,7 +73,12 @@ Every budget counts from the clock edge as the engine's registers see it
 port is 0. The engine is timed with a ``BUFx4_ASAP7_75t_R`` driving each
 input and 5 fF on each output. Its timing views give setup and hold at 40 ps
 input transition on data pins and 20 ps on ``clk``, so the chip's drivers
-should be at least that sharp.
+should be at least that sharp. The views hold one clock-to-output table for
+each output, for the latest arrival, so hold at their outputs reads up to
+about 28 ps optimistic at SS, and slower input edges than 40 ps make their
+setup and hold arcs optimistic too. Where the chip's margins at the engine's
+ports are small, it should time the engine flat, from the netlists and SPEF
+of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +262,11 @@ segment changes between ``clk`` and ``ring_clk``, and one at the end of the
 chain next to the ``scan_out`` port. The latches pass their bit on the
 falling edge and take no shift cycle. The TAP's flops are not on the chains.
 
-The chains are about 2,170 cells long, within 2% of each other at each
-level, so a load takes about 22 us at 100 MHz. The exact lengths and each
-cell's position, clock domain and polarity (the chains may invert) are in the
-chain definitions, which come with the views. Top build T2 had 2,167 cells
-on every chain, but with the top's own flops at the head of each chain, an
-order that the next build replaces with the one above.
+The chains are 2,065 or 2,066 cells long (1,488 or 1,492 of them in the
+slices), within 2% of each other at each level, so a load takes about 21 us
+at 100 MHz. The exact lengths and each cell's position, clock domain and
+polarity (the chains may invert) are in the chain definitions, which come
+with the views.
 
 A pattern is applied as follows.
 
@@ -326,13 +331,14 @@ Power grid
 Both levels have M1 and M2 rails and straps on M5 (0.12 um, every 2.7 um in
 the slice and 5.4 um in the strip, over the SRAMs' M4 supply bars) and M6
 (0.288 um every 5.4 um, the slice's supply pins). The top adds M7 straps
-(0.544 um every 10.8 um) over the whole engine, and vertical M9 and
-horizontal M8 straps of 1.6 um with a strap of each rail every 25 um.
+(0.544 um, a pair every 5.4 um) over the whole engine, vertical M9 straps
+of 2.0 um with a strap of each rail every 25 um, and horizontal M8 straps of
+2.0 um at twice that density, a strap of each rail every 12.5 um.
 
 The bumps are 50 um apart on each rail. In the engine's own coordinates the
 sign-off analysis feeds VDD at (19.58 + 50i, 19.58 + 50j) um for whole i and
 j, and VSS a quarter pitch off in both axes, at (32.08 + 50i, 32.08 + 50j)
-um. That gives 40 VDD and 35 VSS bumps on the outline of build T2, each
+um. That gives 40 VDD and 35 VSS bumps on the engine's outline, each
 16 um bump feeding its M9 strap at three points. Where the chip's bumps land
 elsewhere, for example on a mirrored instance, the static drop must be
 analysed again.
@@ -386,7 +392,8 @@ Hand-off views
    * - Liberty
      - slice and top, at SS, TT and FF
      - one corner a session, without driving cells, at 40 ps on data inputs
-       and 20 ps on ``clk``, with the mean clock latency beside it
+       and 20 ps on ``clk``, setup and hold arcs corrected for the 5% OCV
+       derate, with the mean clock latency beside it
    * - netlist
      - slice, top
      - with and without supply pins, tap and filler cells left out

@@ -7,9 +7,12 @@ on the macros), 28 ps setup and 8 ps hold uncertainty, scan flops and clock
 gates in. Before the clock tree, clocks are ideal and hold is unrepaired.
 Each record below gives the RTL and flow it ran on. runs/signoff.csv holds
 the figures of the last recorded sign-off of each level, written by
-``signoff run ... --record``. The RTL is frozen at
-commit 894ff21, which every run of `route_second <route_second.rst>`_ used;
-a later RTL change needs a reason from a report, a review or a failing test.
+``signoff run ... --record``. The RTL was frozen at
+commit 894ff21, which every run of `route_second <route_second.rst>`_ used.
+It changed once since, at commit 8029834, with its reasons: 16 correlator
+lanes (the review of the first synthesis) and the slices' scan chains joined
+in the RTL (the equivalence and RTL reports). The runs of
+`route_third <route_third.rst>`_ used that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +116,66 @@ a later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 76%
+   * - `route_third <route_third.rst>`_, build D
+     - slice
+     - sign-off, failed (electrical, sdc: scan inputs from the falling edge)
+     - +20.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 55.1%
+   * - `route_third <route_third.rst>`_, build C again
+     - slice
+     - sign-off with --record, then --release: SIGNOFF PASS
+     - +26.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 55.0%, 14,734 um2 die
+   * - `route_third <route_third.rst>`_, grid trial
+     - top
+     - static drop on the floorplan of T2, five grids
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2.14% to 1.15% of VDD
+   * - `route_third <route_third.rst>`_, clock trials
+     - top
+     - clock tree on T2 and T3, leaf balancing (dropped)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - registers 450 to 725 ps at SS
+   * - `route_third <route_third.rst>`_, build T3
+     - top
+     - detailed route, stopped (built on slice D)
+     - +27.4 at the tree
+     - 0
+     - +12.6 at the tree
+     - 0
+     - not finished
+     - 9,130 router markers after the first pass
+   * - `route_third <route_third.rst>`_, build T4
+     - top
+     - sign-off (flat skew 120.0 ps, flat hold -10.8 ps)
+     - +19.5
+     - 0
+     - -6.0 at FF (26 endpoints), -3.3 at TT (1)
+     - 0
+     - 0
+     - 4,255 um2 of cells at the top
+   * - `route_third <route_third.rst>`_, build T5
+     - top
+     - sign-off, one open item (port skew at the scan_out lockups); flat timing and skew pass
+     - +21.7
+     - 0
+     - +12.0 (FF); flat +6.0
+     - 0
+     - 0
+     - 4,517 um2 of cells at the top
