@@ -282,4 +282,11 @@ Releases
 The slice's sign-off with ``--record`` (21:09) wrote the 16-lane bench
 figures to runs/signoff.csv, and its ``--release`` run (21:34) ended in
 SIGNOFF PASS with every check passed or not applicable. The top's
-``--release`` run of 23:30 is recorded in the README.
+``--release`` run of 23:30 fails clocks on its open item::
+
+    FAIL  clocks       43 of 55 items passed
+            fail port_skew/func/SS/clk: 0.079864 ns (at most 0.04717), scan_lockup_0/CLK ...
+            [open: port skew up to 79.9 ps at SS ...]
+
+Every other check that it had finished by 00:13 passed, as in the sign-off
+of 22:47; DRC, mutants, levels, goals and the record were still running.
