@@ -41,6 +41,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_clocks] block clock pins taken off the tree"
 
+# At the top, the lockup latch at the end of each chain stands at its
+# scan_out port, on the south edge far from its gated branch: on the tree
+# it sat on a leaf stretched out to it, 80 ps after the registers' mean
+# (build T5), where the port budgets allow 47 ps. Its clock pin goes on a
+# spine of its own once the tree is built.
+set lockup_clocks {}
+foreach inst [expr {[info exists ::env(BALANCE_GATES)] ? [$block getInsts] : {}}] {
+  if {[regexp {^scan_lockup_[0-9]+$} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend lockup_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $lockup_clocks] chain-end lockup clock pins taken off the tree"
+
 # Clock gates at the top at a strength that drives the first buffer of
 # their subtree without a slow edge. Synthesis maps every gate to ICGx1.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -521,6 +536,161 @@ if {[llength $block_clocks]} {
   puts [format "cts: blocks' registers at %.1f ps (pins %.1f, %.1f inside), top registers at %.1f after %d root delay buffers" \
     $target $pin_target $inside $mean $count]
   detailed_placement
+}
+
+# Chain-end lockups. The latches of one gated branch stand together at
+# their ports; they get a spine of strong buffers every 40 um from the
+# clock net whose spine brings them nearest the registers' mean arrival,
+# then delay buffers while they are early. Tried are the nets of their own
+# branch and of the free clock (the root's delay chain included, not the
+# blocks' spines) that are ahead of the mean, the 40 nearest within 300 um.
+# A spine from the gate's own output came 81 ps late, since the pd branch
+# ends 200 um from the ports. The clock gates pass the clock in test mode,
+# so that in shift and capture a latch on the free clock sees the same
+# edges as its last flop, with its arrival nearer the mean.
+proc branch_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc lockup_spine {name source pins x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set driver [driver_of $source]
+  if {$driver eq ""} {
+    set from_x [[[$block findBTerm clk] getBBox] xCenter]
+    set from_y [[[$block findBTerm clk] getBBox] yCenter]
+  } else {
+    lassign [lrange [$driver getAvgXY] 1 2] from_x from_y
+  }
+  set length [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+  set count [expr {int(ceil($length / 40.0))}]
+  set stages {}
+  set net $source
+  for {set k 0} {$k < $count} {incr k} {
+    set fraction [expr {double($k) / $count}]
+    set net [add_stage $strong "clock_lockup_spine_${name}_$k" $net \
+      [list [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($y - $from_y)}]]]
+    lappend stages "clock_lockup_spine_${name}_$k"
+  }
+  set net [add_stage $strong "clock_leaf_lockup_$name" $net [list $x $y]]
+  lappend stages "clock_leaf_lockup_$name"
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  return $stages
+}
+
+proc remove_stages {stages pins} {
+  set block [ord::get_db_block]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  foreach name $stages {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc group_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set lockup_groups [dict create]
+foreach entry $lockup_clocks {
+  lassign $entry iterm net_name
+  dict lappend lockup_groups $net_name $iterm
+}
+dict for {net_name pins} $lockup_groups {
+  set name [string map {. _ [ _ ] _} $net_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set best ""
+  set best_error 0
+  set tried 0
+  set candidates {}
+  foreach net [concat [branch_nets [$block findNet $net_name]] [branch_nets [[$block findBTerm clk] getNet]]] {
+    set driver [driver_of $net]
+    if {[string match clock_spine_* [$net getName]] || [string match clock_lockup_* [$net getName]]} {
+      continue
+    }
+    if {$driver eq ""} {
+      set from [[[$block findBTerm clk] getBBox] xCenter]
+      set from_y [[[$block findBTerm clk] getBBox] yCenter]
+      set start 0.0
+    } else {
+      lassign [lrange [$driver getAvgXY] 1 2] from from_y
+      set start [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    }
+    set distance [expr {(abs($x - $from) + abs($y - $from_y)) / double($dbu)}]
+    if {$distance <= 300 && $start < $mean} {
+      lappend candidates [list $distance $net]
+    }
+  }
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {
+    set net [lindex $candidate 1]
+    set stages [lockup_spine $name $net $pins $x $y]
+    estimate_parasitics -placement
+    set error [expr {[group_arrival $pins] - $mean}]
+    remove_stages $stages $pins
+    incr tried
+    if {$best eq "" || abs($error) < abs($best_error)} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net ahead of the mean within 300 um of the chain-end lockups of $net_name"
+  }
+  set stages [lockup_spine $name $best $pins $x $y]
+  estimate_parasitics -placement
+  set arrival [group_arrival $pins]
+
+  # Delay buffers in front of the leaf while the latches are early
+  set leaf_input [[$block findInst clock_leaf_lockup_$name] findITerm A]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delays 0
+  while {$mean - $arrival > 8 && $delays < 12} {
+    set source [$leaf_input getNet]
+    $leaf_input disconnect
+    $leaf_input connect [add_stage $delay_master "clock_lockup_delay_${name}_$delays" $source \
+      [list $x [expr {$y + (1 + $delays) * $dbu}]]]
+    estimate_parasitics -placement
+    set arrival [group_arrival $pins]
+    incr delays
+  }
+  puts [format "cts: %d chain-end lockups of %s from %s (%d nets tried), %d spine buffers, %d delay buffers, at %.1f ps against a mean of %.1f" \
+    [llength $pins] $net_name [$best getName] $tried [expr {[llength $stages] - 1}] $delays $arrival $mean]
 }
 
 # Leaf slew with margin under the limit
