@@ -259,7 +259,9 @@ slices 0, 1, 2 and 3 in turn and then through the top's own flops to
 after it. Each slice chain ends in a lockup latch at its ``scan_out``, so
 there is a latch at every slice boundary. The top adds one wherever its
 segment changes between ``clk`` and ``ring_clk``, and one at the end of the
-chain next to the ``scan_out`` port. The latches pass their bit on the
+chain next to the ``scan_out`` port. The end latches take ``clk`` from a
+spine of their own, balanced to the mean arrival of the top's registers, to
+which the ``scan_out`` budgets count. The latches pass their bit on the
 falling edge and take no shift cycle. The TAP's flops are not on the chains.
 
 The chains are 2,065 or 2,066 cells long (1,488 or 1,492 of them in the

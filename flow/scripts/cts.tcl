@@ -609,10 +609,15 @@ proc remove_stages {stages pins} {
   }
 }
 
+# Mean latency of the group, midway between early and late as the mean of
+# the registers is taken. Build T6 aimed the late arrival at that mean and
+# put the latches 33 ps early in those terms, and 10 ps ahead of every
+# other register in flat timing.
 proc group_arrival {pins} {
   set sum 0.0
   foreach iterm $pins {
-    set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+    set pin [get_pins [$iterm getName]]
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   }
   return [expr {$sum / [llength $pins]}]
 }
