@@ -539,45 +539,22 @@ if {[llength $block_clocks]} {
 }
 
 # Chain-end lockups. The latches of one gated branch stand together at
-# their ports; they get a spine of strong buffers every 40 um from the
-# clock net whose spine brings them nearest the registers' mean arrival,
-# then delay buffers while they are early. Tried are the nets of their own
-# branch and of the free clock (the root's delay chain included, not the
-# blocks' spines) that are ahead of the mean, the 40 nearest within 300 um.
-# A spine from the gate's own output came 81 ps late, since the pd branch
-# ends 200 um from the ports. The clock gates pass the clock in test mode,
-# so that in shift and capture a latch on the free clock sees the same
-# edges as its last flop, with its arrival nearer the mean.
-proc branch_nets {root} {
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set out [[$iterm getInst] findITerm Y]
-        if {[$out getNet] ne "NULL"} {
-          lappend nets [$out getNet]
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
+# their ports; they get a spine of strong buffers every 40 um from the root
+# net of the top's tree, then delay buffers while they are ahead of the
+# registers' mean arrival. A spine from the pd gate's own output came 81 ps
+# late (build T6's tree step), since the pd branch ends 200 um from the
+# ports. Trying every net nearby by building and removing its spine gave
+# readings that the built database did not reproduce (build T7: 422 ps at
+# the tree step, 518 ps read again from the same database, against a mean
+# of 422 ps), so nothing is removed here and each delay buffer is measured
+# as it is added. The clock gates pass the clock in test mode, so in shift
+# and capture a latch on the free clock sees the same edges as its last
+# flop.
 proc lockup_spine {name source pins x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set driver [driver_of $source]
-  if {$driver eq ""} {
-    set from_x [[[$block findBTerm clk] getBBox] xCenter]
-    set from_y [[[$block findBTerm clk] getBBox] yCenter]
-  } else {
-    lassign [lrange [$driver getAvgXY] 1 2] from_x from_y
-  }
+  lassign [lrange [[driver_of $source] getAvgXY] 1 2] from_x from_y
   set length [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
   set count [expr {int(ceil($length / 40.0))}]
   set stages {}
@@ -594,19 +571,6 @@ proc lockup_spine {name source pins x y} {
     $iterm connect $net
   }
   return $stages
-}
-
-proc remove_stages {stages pins} {
-  set block [ord::get_db_block]
-  foreach iterm $pins {
-    $iterm disconnect
-  }
-  foreach name $stages {
-    set inst [$block findInst $name]
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
 }
 
 # Mean latency of the group, midway between early and late as the mean of
@@ -640,44 +604,11 @@ dict for {net_name pins} $lockup_groups {
   set y [expr {$sum_y / [llength $pins]}]
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
-  set best ""
-  set best_error 0
-  set tried 0
-  set candidates {}
-  foreach net [concat [branch_nets [$block findNet $net_name]] [branch_nets [[$block findBTerm clk] getNet]]] {
-    set driver [driver_of $net]
-    if {[string match clock_spine_* [$net getName]] || [string match clock_lockup_* [$net getName]]} {
-      continue
-    }
-    if {$driver eq ""} {
-      set from [[[$block findBTerm clk] getBBox] xCenter]
-      set from_y [[[$block findBTerm clk] getBBox] yCenter]
-      set start 0.0
-    } else {
-      lassign [lrange [$driver getAvgXY] 1 2] from from_y
-      set start [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    }
-    set distance [expr {(abs($x - $from) + abs($y - $from_y)) / double($dbu)}]
-    if {$distance <= 300 && $start < $mean} {
-      lappend candidates [list $distance $net]
-    }
+  set root [$block findNet clock_root_driver_clock]
+  if {$root eq "NULL"} {
+    error "no root net clock_root_driver_clock for the chain-end lockups of $net_name"
   }
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {
-    set net [lindex $candidate 1]
-    set stages [lockup_spine $name $net $pins $x $y]
-    estimate_parasitics -placement
-    set error [expr {[group_arrival $pins] - $mean}]
-    remove_stages $stages $pins
-    incr tried
-    if {$best eq "" || abs($error) < abs($best_error)} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    error "no clock net ahead of the mean within 300 um of the chain-end lockups of $net_name"
-  }
-  set stages [lockup_spine $name $best $pins $x $y]
+  set stages [lockup_spine $name $root $pins $x $y]
   estimate_parasitics -placement
   set arrival [group_arrival $pins]
 
@@ -694,8 +625,8 @@ dict for {net_name pins} $lockup_groups {
     set arrival [group_arrival $pins]
     incr delays
   }
-  puts [format "cts: %d chain-end lockups of %s from %s (%d nets tried), %d spine buffers, %d delay buffers, at %.1f ps against a mean of %.1f" \
-    [llength $pins] $net_name [$best getName] $tried [expr {[llength $stages] - 1}] $delays $arrival $mean]
+  puts [format "cts: %d chain-end lockups of %s from %s, %d spine buffers, %d delay buffers, at %.1f ps against a mean of %.1f" \
+    [llength $pins] $net_name [$root getName] [expr {[llength $stages] - 1}] $delays $arrival $mean]
 }
 
 # Leaf slew with margin under the limit
