@@ -17,6 +17,11 @@ PLACED_STAGE = 3_2_place
 
 checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views check-scan-select
 
+# Under make signoff the checks that read a database wait for both builds,
+# also with -j; alone they read what is there.
+CHECK_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),slice top)
+check-slvt-slice check-slvt-top check-utilization check-chains-slice check-chains-top: | $(CHECK_AFTER)
+
 # SLVT share
 check-slvt: check-slvt-slice check-slvt-top
 
