@@ -540,16 +540,12 @@ if {[llength $block_clocks]} {
 
 # Chain-end lockups. The latches of one gated branch stand together at
 # their ports; they get a spine of strong buffers every 40 um from the root
-# net of the top's tree, then delay buffers while they are ahead of the
-# registers' mean arrival. A spine from the pd gate's own output came 81 ps
-# late (build T6's tree step), since the pd branch ends 200 um from the
-# ports. Trying every net nearby by building and removing its spine gave
-# readings that the built database did not reproduce (build T7: 422 ps at
-# the tree step, 518 ps read again from the same database, against a mean
-# of 422 ps), so nothing is removed here and each delay buffer is measured
-# as it is added. The clock gates pass the clock in test mode, so in shift
-# and capture a latch on the free clock sees the same edges as its last
-# flop.
+# net of the top's tree, then delay buffers, each measured as it is added,
+# while they are ahead of the registers' mean late arrival. A spine from
+# the pd gate's own output came 81 ps late (build T6's tree step), since
+# the pd branch ends 200 um from the ports. The clock gates pass the clock
+# in test mode, so in shift and capture a latch on the free clock sees the
+# same edges as its last flop.
 proc lockup_spine {name source pins x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -573,17 +569,32 @@ proc lockup_spine {name source pins x y} {
   return $stages
 }
 
-# Mean latency of the group, midway between early and late as the mean of
-# the registers is taken. Build T6 aimed the late arrival at that mean and
-# put the latches 33 ps early in those terms, and 10 ps ahead of every
-# other register in flat timing.
+# Late clock arrival, the slow corner's, of the group and of every register
+# of clk. The tree step has the slow and fast corners loaded, so a pin's
+# early arrival is the fast corner's: build T8 took the group midway
+# between the slow late and the fast early arrival and put the latches
+# 100 ps late. Build T6 compared their late arrival with sign-off's mean,
+# which is midway between early and late, and put them 38 ps ahead of the
+# registers' late mean, 10 ps ahead of every other register in flat timing.
 proc group_arrival {pins} {
   set sum 0.0
   foreach iterm $pins {
-    set pin [get_pins [$iterm getName]]
-    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+proc late_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {![regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
 }
 
 set lockup_groups [dict create]
@@ -603,7 +614,7 @@ dict for {net_name pins} $lockup_groups {
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
   estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
+  set mean [late_register_mean]
   set root [$block findNet clock_root_driver_clock]
   if {$root eq "NULL"} {
     error "no root net clock_root_driver_clock for the chain-end lockups of $net_name"
@@ -625,7 +636,7 @@ dict for {net_name pins} $lockup_groups {
     set arrival [group_arrival $pins]
     incr delays
   }
-  puts [format "cts: %d chain-end lockups of %s from %s, %d spine buffers, %d delay buffers, at %.1f ps against a mean of %.1f" \
+  puts [format "cts: %d chain-end lockups of %s from %s, %d spine buffers, %d delay buffers, at %.1f ps late against the registers' %.1f" \
     [llength $pins] $net_name [$root getName] [expr {[llength $stages] - 1}] $delays $arrival $mean]
 }
 
