@@ -33,10 +33,13 @@ handoff-top: $(TOP_VIEWS)
 handoff-svf: $(HANDOFF_TOP)/stats_top_bist.svf
 handoff-chains: $(HANDOFF_SLICE)/stats_slice_scan_chains.txt $(HANDOFF_TOP)/stats_top_scan_chains.txt
 
+# Under make signoff the views wait for both builds, also with -j.
+HANDOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),slice top)
+
 # Final files of a level, by size and time. The list is rewritten only when
 # it changes, so that the views follow the databases without make ever
 # looking at the flow's own rules for them.
-$(HANDOFF_SLICE)/final_files.txt: handoff-force
+$(HANDOFF_SLICE)/final_files.txt: handoff-force | $(HANDOFF_AFTER)
 	@mkdir -p $(@D)
 	@for file in $(SLICE_FINAL); do \
 		test -f $$file || { echo "$$file is missing, and make handoff builds no database"; exit 1; }; \
@@ -44,7 +47,7 @@ $(HANDOFF_SLICE)/final_files.txt: handoff-force
 	@stat -L -c '%s %Y %n' $(SLICE_FINAL) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(HANDOFF_TOP)/final_files.txt: handoff-force
+$(HANDOFF_TOP)/final_files.txt: handoff-force | $(HANDOFF_AFTER)
 	@mkdir -p $(@D)
 	@for file in $(TOP_FINAL); do \
 		test -f $$file || { echo "$$file is missing, and make handoff builds no database"; exit 1; }; \
