@@ -10,8 +10,10 @@ processor carries three engines, one for each concurrent camera, and each is
 placed whole, with nothing of the chip placed or routed inside it.
 
 Figures here are the specification's or name the build that gave them, with
-builds lettered as in the run records *Second pass* and *Third pass* (slice
-build C and top build T5 are the delivered ones). Measured results against
+builds lettered as in the run records *Second pass*, *Third pass* and
+*Fourth pass*. The delivered ones are those of the release run of the
+fourth pass, a clean ``make signoff`` of one commit, whose slice equals
+build C within 2% in every recorded figure. Measured results against
 the targets are in the README's table.
 
 
@@ -27,8 +29,8 @@ fixed at RTL freeze (1,559 sites by 624 rows of core). The strip is 65 um
 tall, or more where the top's cells at 53% need it, and they needed only
 about 38 um in the first synthesis. Every core sits 1.08 um inside its die
 edge. So the outline does not move with the cell count, and the routed DEF of
-build T5 gives it as 377.622 x 237.870 um (0.090 mm2), as for every build
-since the first.
+the release build gives it as 377.622 x 237.870 um (0.090 mm2), as for every
+build since the first.
 
 Slices route signals on M2 to M6 and the top on M2 to M7. M7 also carries
 supply straps, which cross the slices and meet their M6 supply pins. M8 and

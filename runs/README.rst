@@ -12,7 +12,8 @@ commit 894ff21, which every run of `route_second <route_second.rst>`_ used.
 It changed once since, at commit 8029834, with its reasons: 16 correlator
 lanes (the review of the first synthesis) and the slices' scan chains joined
 in the RTL (the equivalence and RTL reports). The runs of
-`route_third <route_third.rst>`_ used that RTL.
+`route_third <route_third.rst>`_ and `route_fourth <route_fourth.rst>`_
+used that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,39 @@ in the RTL (the equivalence and RTL reports). The runs of
      - 0
      - 0
      - 4,517 um2 of cells at the top
+   * - `route_fourth <route_fourth.rst>`_, build T6
+     - top
+     - routed; chain-end lockups on a spine aimed at the late arrival (flat skew 99.7 ps)
+     - +20.3 (flow's final report)
+     - 0
+     - +11.0 (FF, flow's final report)
+     - 0
+     - not run
+     - as T5
+   * - `route_fourth <route_fourth.rst>`_, builds T7 and T8
+     - top
+     - stopped: the lockups' midway taken across two corners, 100 ps late (T7 flat skew 126.8 ps)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (T7)
+     - not run
+     - as T5
+   * - `route_fourth <route_fourth.rst>`_, build T9
+     - top
+     - routed; clocks check passes, flat skew 105.8 ps (stream branch's west leaves)
+     - +16.2 (flow's final report)
+     - 0
+     - +5.1 (FF, flow's final report)
+     - 0
+     - not run
+     - as T5
+   * - `route_fourth <route_fourth.rst>`_, release run
+     - both
+     - clean make signoff of b101374: slice SIGNOFF PASS (and --release); top all checks pass, record written by --record; flat skew 107.4 ps fails
+     - slice +26.1, top +17.9
+     - 0
+     - slice +6.1, top +14.0 (FF); flat +6.1
+     - 0
+     - 0
+     - slice 14,734 um2 die, top 4,528 um2 of cells

@@ -45,7 +45,7 @@ Top build T6: the spines, aimed at the late arrival
 
 Build T6 is T5's stitched placement built again from the clock tree with
 commit 53f13b8. The router ended with no violation, and the flow's final
-report read setup +25.2 ps at SS and hold +11.0 ps at FF. The chain-end
+report read setup +20.3 ps at SS and hold +11.0 ps at FF. The chain-end
 latches came out where they were aimed (openroad on the routed database
 with its SS parasitics, 01:45)::
 
@@ -126,7 +126,8 @@ and its database read again at the slow corner alone gave the latches
 425.9 ps: the step and the database now agree. The router ended with no
 violation. Routed, with the SS parasitics (04:27), the latches stand at
 401.9 ps midway against a mean of 410.3 ps (432.8 ps late), 8.4 ps from the
-mean where the limit is 47.2 ps.
+mean where the limit is 47.2 ps. The flow's final report read setup
++16.2 ps at SS and hold +5.1 ps at FF.
 
 The flat skew check on slice C and T9 (04:34) failed::
 
@@ -153,3 +154,93 @@ So the tail is the stream branch's west end, driven through a buffer that
 the tree builder's net repair added, not the latches. The clean release run
 had passed its tree step on commit b101374 when this was read, and was left
 to run.
+
+The release run
+---------------
+
+A fresh clone of commit b101374 in a folder of its own ran
+``make -k -j2 signoff`` and then ``make -k -j2 handoff`` from 03:24, with an
+empty HOME and eight layout threads. Its slice came out with the netlist of
+build C, gate for gate, and views within 0.02 ps of C's. Its top is new:
+synthesis, placement and stitching ran on the constraints of commit 1fe6df6
+(T5's placement predates them), then the tree of commit b101374.
+
+The tree step balanced the chain-end latches at 458.1 and 459.8 ps late
+against the registers' 462.0 and 464.1 ps, and the router ended with no
+violation. Routed, at SS, the latches stand at 403.2 and 404.2 ps midway
+against a mean of 417.2 ps.
+
+Sign-off, each level in ``make signoff`` (slice at 04:13, top at 05:11)::
+
+    SIGNOFF PASS stats_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN stats_top (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's one open item was its record, which runs/signoff.csv did not hold
+yet. Every other check passed, clocks among them (55 of 55 items; port skew
+34.0 ps against 47.2 ps, clock pin slew 46.5 ps against 60 ps). Setup is
++17.9 ps at SS and hold +14.0 ps at FF, static drop 1.157% on the worse
+rail, power 136.98 mW in the workload's peak window, 24,646 cells at
+synthesis and 34,415 placed.
+
+``signoff run signoff/stats_top.toml --record`` on the same build (05:13)
+wrote the top's 20 figures to runs/signoff.csv and failed only on the
+pending row for the record, with nothing left under it; the row was then
+removed (commit 50520a5). ``signoff run signoff/stats_slice.toml --release``
+(04:37) gave SIGNOFF PASS, with the record check within 2% of build C's
+figures.
+
+The project's own checks and the netlist tests, in the same
+``make signoff``::
+
+    PASS flat timing: worst setup slack 17.9 ps, worst hold slack 6.1 ps over 10 mode and corner runs
+    FAIL skew: clock arrival spread 107.4 ps at slow, limit 100 ps
+    PASS idle power: 5.874 mW in blanking against 65.933 mW at full load, 8.9%, limit 15%
+    PASS stats_slice: SLVT 8.8% of 26,491 cells, limit 25%
+    PASS stats_top: SLVT 3.2% of 34,415 cells, limit 25%
+    PASS stats_slice: utilization 53.0%, target 52 to 54%
+    PASS stats_slice: 8 chains of 372 to 373 cells, spread 0.27%, limit 2%
+    PASS stats_top: 8 chains of 2065 to 2066 cells, spread 0.05%, limit 2%
+    PASS scan select: 24 of 24 scan flops proved
+    scan_flush stats_slice: 8 chains, 0 failed: PASS
+    scan_flush stats_top: 8 chains, 0 failed: PASS
+    reset_x stats_slice netlist: 6 control outputs, 0 unknown after reset: PASS
+    reset_x stats_top netlist: 11 control outputs, 0 unknown after reset: PASS
+    PASS svf replay: all 108 TDO bits match over 405 TCK cycles
+        (no fault, and one stuck bit in each macro type, each reported on its macro alone)
+    BIST: 1 run, 2566 core cycles in all at 0.9434 ns (2.42 us)
+
+and each deliberately bad input failed its check (scan flush with a cut
+chain, reset-X with an unreset flop, the scan proof with the enable free,
+the SVF replay with a flipped bit and with stuck bits, the chain
+definitions with a short chain).
+
+Flat skew::
+
+    slow    top          4449     411.4    515.4    104.0
+    slow    all         16469     408.0    515.4    107.4
+            earliest u_slice3/u_zone_store.u_copy0.u_macro/clk, latest u_stream.slice_rd_req[0]$_DFF_PN0_/CLK
+    fast    all         16469     241.5    325.8     84.3
+
+As in T9, the latest registers are the stream branch's west leaves
+(``clknet_leaf_64``, ``_0`` and ``_1`` of ``stream_clk_gated``, 506 to 515 ps
+at their sinks), which hang from ``net5977``, driven by ``wire5978``, a
+``BUFx16f`` that global routing's repair put on the clock net for a long
+wire: their inputs arrive at 462 to 466 ps against about 446 ps for the
+branch's other late leaves. Build T5 read 93.7 ps with the latches on the
+gated branches' leaves; taking them off those branches changed the stream
+branch's clustering. The next step is to keep global routing's repair off
+the clock nets and let the tree step buffer that branch, or to drive those
+leaves from an earlier net of the branch; flat skew, like port skew, is to
+be judged after routing.
+
+The ordering of ``make -j2`` had two faults, both fixed since: the SLVT,
+utilization and chain checks ran before any database existed (commit
+ba83a0e, before this run), and the hand-off views that the view check reads
+were listed before the databases existed, so the view check did not run in
+this ``make signoff`` (commit 81757da). It ran afterwards on the same build
+with ``make check-views`` (below).
+
+The README's earlier engine count of 108,412 placed cells could not be
+traced to any count of the builds; the release build counts 4 x 26,491 +
+34,415 = 140,379 placed cells (116,934 at synthesis) in the netlists'
+instances, macros and slices aside.
