@@ -244,3 +244,38 @@ The README's earlier engine count of 108,412 placed cells could not be
 traced to any count of the builds; the release build counts 4 x 26,491 +
 34,415 = 140,379 placed cells (116,934 at synthesis) in the netlists'
 instances, macros and slices aside.
+
+The view check on the release build
+-----------------------------------
+
+``make check-views`` on the release build (06:31, once its hand-off views
+were built) failed as on builds C and T5::
+
+    FAIL view check: 61 findings over 5 ps or in the constraints, first slice in context
+         pixel stream slow (+47.1 ps at u_slice2/pix_tdata[7]); slice in context configuration
+         slow (+32.0 ps at u_slice3/cfg_zone_width[5]); ...
+
+In the top's context the slices' inputs see edges of up to 284 ps at the
+first cell inside, where the view is characterized at 40 ps, and setup there
+reads up to 47.1 ps optimistic; hold at the slices' outputs reads up to
+43.7 ps optimistic (``u_slice1/frame_done``). Alone, the input arcs of both
+levels match their netlists to 0.0 ps and the outputs' hold reads up to
+27.8 ps optimistic. Flat timing, which passes, is the reference.
+
+A third attempt was made on a copy of build C's SS view, read by OpenSTA
+(``sta``) into a wrapper with a propagated clock, outside the repository:
+
+- a setup table over the input edge (10 to 320 ps) at ``pix_copy`` moved the
+  required time with the edge, from 1,034.7 ps to 1,000.0 ps and 900.0 ps at
+  120 ps and 320 ps edges, so slew-indexed tables would follow the slow edges
+  that the top gives;
+- a second ``rising_edge`` timing group at ``frame_done``, 50 ps earlier,
+  left the earliest arrival at 376.4 ps, unchanged: OpenSTA keeps one
+  clock-to-output arc for a pin pair, so one Liberty view can't carry the
+  early arrival that hold needs.
+
+The tables were not written into the views, since the top would then have
+to be built again on them and there was no time left in the session for
+that and a further release run. The hold side needs either separate early
+views for tools that read a minimum library, or the top's drivers and
+loads kept where the view is characterized; both are open.
