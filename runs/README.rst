@@ -209,7 +209,7 @@ used that RTL.
      - as T5
    * - `route_fourth <route_fourth.rst>`_, release run
      - both
-     - clean make signoff of b101374: slice SIGNOFF PASS (and --release); top all checks pass, record written by --record; flat skew 107.4 ps fails
+     - clean make signoff of b101374: SIGNOFF PASS for both levels with --release (04:37, 06:12); flat skew 107.4 ps and the view check fail
      - slice +26.1, top +17.9
      - 0
      - slice +6.1, top +14.0 (FF); flat +6.1

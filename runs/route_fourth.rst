@@ -279,3 +279,26 @@ to be built again on them and there was no time left in the session for
 that and a further release run. The hold side needs either separate early
 views for tools that read a minimum library, or the top's drivers and
 loads kept where the view is characterized; both are open.
+
+Releases
+--------
+
+``signoff run signoff/stats_top.toml --release`` on the release build
+(06:12) ended::
+
+    PASS  mutants      2 of 2 items passed, 2257 s
+    PASS  drc          3 of 3 items passed, 2747 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stats_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and ``signoff run signoff/stats_slice.toml --release`` (04:37)::
+
+    SIGNOFF PASS stats_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` in the same clone built every view of both levels (GDS,
+LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF,
+SDC for every mode, chain definitions, and the BIST SVF, whose replay
+matches all 108 TDO bits). A clean-clone trial of ``.ci/run`` with an empty
+HOME passed on commit 68f3f74 in 11 minutes.
