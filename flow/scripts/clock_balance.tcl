@@ -97,3 +97,134 @@ proc split_slow_leaves {limit} {
   estimate_parasitics -placement
   puts [format "cts: %d leaves above %.0f ps of slew split in two" $split $limit]
 }
+
+# Late branches of the core clock, raised one level at a time. The tree
+# builder balances levels, not delays, and a branch that reaches far from
+# its parent arrives late: in the release build of b101374 the stream
+# branch's west leaves hung 150 um from their parent, behind a long-wire
+# buffer, and their registers came 63 ps after the top's late mean, which
+# set the flat skew (107.4 ps against 100). A branch is raised when all its
+# registers arrive after the mean and the latest more than LATE ps after it:
+# its buffer's input goes to the net that feeds its driver. The move stays
+# where its latest register comes earlier and its earliest no more than
+# EARLY ps ahead of the mean, so that a raised branch doesn't become the
+# level's earliest. Branches above a clock gate keep their place, since a
+# gate's registers are balanced to the free clock afterwards. Arrivals are
+# the late ones of the slow corner, with the placement's parasitics.
+
+# Tree buffers of one clock, shallowest first, from its port through clock
+# gates
+proc clock_tree_buffers {port} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend buffers $inst
+        }
+      } elseif {[string match ICG* $master]} {
+        set out [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+  }
+  return $buffers
+}
+
+# Late arrivals at the register clock pins below one buffer, or an empty
+# list where a clock gate lies below it
+proc branch_arrivals {inst} {
+  set arrivals {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } elseif {[string match ICG* $master]} {
+        return {}
+      } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        lappend arrivals [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc raise_late_branches {port late early} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set all {}
+  foreach pin [all_registers -clock_pins -clock $port] {
+    if {[regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend all [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set raised 0
+  foreach inst [clock_tree_buffers $port] {
+    set levels 0
+    while {$levels < 2} {
+      set arrivals [branch_arrivals $inst]
+      if {![llength $arrivals]} {
+        break
+      }
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set last [tcl::mathfunc::max {*}$arrivals]
+      if {$first <= $mean || $last - $mean <= $late} {
+        break
+      }
+      set input [$inst findITerm A]
+      set current [$input getNet]
+      set source [driver_of $current]
+      if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+        break
+      }
+      set higher [[[$source getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $higher
+      estimate_parasitics -placement
+      set trial [branch_arrivals $inst]
+      set trial_first [tcl::mathfunc::min {*}$trial]
+      set trial_last [tcl::mathfunc::max {*}$trial]
+      if {$trial_last >= $last - 2 || $mean - $trial_first > $early} {
+        $input disconnect
+        $input connect $current
+        estimate_parasitics -placement
+        puts [format "cts: %s kept on %s: its %d registers %.1f to %.1f ps, %.1f to %.1f a level up (mean %.1f)" \
+          [$inst getName] [$current getName] [llength $arrivals] $first $last $trial_first $trial_last $mean]
+        break
+      }
+      puts [format "cts: %s raised from %s to %s: its %d registers %.1f to %.1f ps, now %.1f to %.1f (mean %.1f)" \
+        [$inst getName] [$current getName] [$higher getName] [llength $arrivals] $first $last $trial_first $trial_last $mean]
+      incr levels
+      incr raised
+    }
+  }
+  puts [format "cts: %d late branches raised a level, registers' late mean %.1f ps" $raised $mean]
+}

@@ -234,6 +234,12 @@ proc free_clock_mean {gates} {
   return [expr {$count ? $sum / $count : [mean_clock_arrival clk slow]}]
 }
 
+# Late branches first, so that the gates are balanced on the raised trees
+if {[info exists ::env(BALANCE_GATES)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  raise_late_branches clk 35 20
+}
+
 # Each gate moves up the tree while its registers are late against those
 # on the free clock, or gets delay buffers in front while they are early.
 # The tree builder balances levels, not delays, and left the gated branches
