@@ -228,3 +228,75 @@ proc raise_late_branches {port late early} {
   }
   puts [format "cts: %d late branches raised a level, registers' late mean %.1f ps" $raised $mean]
 }
+
+# Long branch nets of the core clock get a repeater for their far loads.
+# The tree builder's own net repair put one buffer at the near end of the
+# stream branch's west net, which then ran 127 um to seven leaf buffers:
+# routed, its far load saw 178 ps of slew and 58.8 ps of wire, where no
+# other branch net of the top reached beyond 90 um or 140 ps (build T10).
+# A net whose loads are all buffers and whose farthest load lies more than
+# REACH um from its driver hands the loads beyond half that distance to a
+# strong buffer at their centre.
+proc split_long_branches {port reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set count 0
+  foreach inst [clock_tree_buffers $port] {
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffers_only 0
+        }
+      }
+    }
+    if {!$buffers_only || [llength $loads] < 2} {
+      continue
+    }
+    lassign [lrange [[$inst findITerm Y] getAvgXY] 1 2] driver_x driver_y
+    set far 0.0
+    set placed {}
+    foreach iterm $loads {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set far [expr {max($far, $distance)}]
+      lappend placed [list $iterm $x $y $distance]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set moved {}
+    foreach entry $placed {
+      if {[lindex $entry 3] > $far / 2} {
+        lappend moved $entry
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $moved {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set name "clock_repeater_$count"
+    set repeater [odb::dbInst_create $block $master $name]
+    set repeater_net [odb::dbNet_create $block ${name}_clock]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    foreach entry $moved {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $repeater_net
+    }
+    $repeater setLocation [expr {int($sum_x / [llength $moved])}] [expr {int($sum_y / [llength $moved])}]
+    $repeater setPlacementStatus PLACED
+    puts [format "cts: %s on %s, which reaches %.1f um: %d of its %d loads beyond %.1f um moved to it" \
+      $name [$net getName] $far [llength $moved] [llength $loads] [expr {$far / 2}]]
+    incr count
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d branch nets beyond %.0f um given a repeater" $count $reach]
+}

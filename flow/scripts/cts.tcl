@@ -234,9 +234,11 @@ proc free_clock_mean {gates} {
   return [expr {$count ? $sum / $count : [mean_clock_arrival clk slow]}]
 }
 
-# Late branches first, so that the gates are balanced on the raised trees
+# Long branch nets and late branches first, so that the gates are balanced
+# on the mended trees
 if {[info exists ::env(BALANCE_GATES)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
+  split_long_branches clk 100
   raise_late_branches clk 35 20
 }
 
