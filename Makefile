@@ -100,7 +100,7 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(SLICE)/5_2_route.log 2>&1
 
-$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb flow/scripts/final.tcl
+$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(SLICE_ENV) $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(SLICE)/6_final.log 2>&1
 
 $(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -217,7 +217,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(TOP_ENV) LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(TOP)/6_final.log 2>&1
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
