@@ -10,10 +10,10 @@ processor carries three engines, one for each concurrent camera, and each is
 placed whole, with nothing of the chip placed or routed inside it.
 
 Figures here are the specification's or name the build that gave them, with
-builds lettered as in the run records *Second pass*, *Third pass* and
-*Fourth pass*. The delivered ones are those of the release run of the
-fourth pass, a clean ``make signoff`` of one commit, whose slice equals
-build C within 2% in every recorded figure. Measured results against
+builds lettered as in the run records *Second pass* to *Fifth pass*. The
+delivered ones are those of the release run of the fifth pass, one
+``make signoff`` of the release commit in a fresh clone, whose slice equals
+build C within 2% in every recorded figure and whose top equals build T11. Measured results against
 the targets are in the README's table.
 
 
@@ -77,8 +77,10 @@ input and 5 fF on each output. Its timing views give setup and hold at 40 ps
 input transition on data pins and 20 ps on ``clk``, so the chip's drivers
 should be at least that sharp. The views hold one clock-to-output table for
 each output, for the latest arrival, so hold at their outputs reads up to
-about 28 ps optimistic at SS, and slower input edges than 40 ps make their
-setup and hold arcs optimistic too. Where the chip's margins at the engine's
+33.2 ps optimistic at SS in the engine's view (27.8 ps in the slice's), the
+engine's ``scan_en`` setup arc 20.9 ps, and slower input edges than 40 ps
+make their setup and hold arcs optimistic too (view check of the release
+build). Where the chip's margins at the engine's
 ports are small, it should time the engine flat, from the netlists and SPEF
 of the hand-off.
 
@@ -186,7 +188,9 @@ tree, with its three root clock gates and its SRAMs, is delayed at its root
 until its registers' mean arrival equals the slices' pin arrival plus that
 latency. In build T1 the registers of both levels sat about 450 ps behind
 ``clk`` at SS. Skew across the whole engine must stay within 100 ps in flat
-timing.
+timing; the release build reads 83.4 ps at SS and 69.3 ps at FF over
+every register and memory clock pin of ``clk``, from its netlists and
+SPEF.
 
 The chip sees one insertion delay at ``clk``, the mean arrival that the port
 budgets count from, which is written beside the engine's timing view for

@@ -12,8 +12,8 @@ commit 894ff21, which every run of `route_second <route_second.rst>`_ used.
 It changed once since, at commit 8029834, with its reasons: 16 correlator
 lanes (the review of the first synthesis) and the slices' scan chains joined
 in the RTL (the equivalence and RTL reports). The runs of
-`route_third <route_third.rst>`_ and `route_fourth <route_fourth.rst>`_
-used that RTL.
+`route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_ and
+`route_fifth <route_fifth.rst>`_ used that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +216,30 @@ used that RTL.
      - 0
      - 0
      - slice 14,734 um2 die, top 4,528 um2 of cells
+   * - `route_fifth <route_fifth.rst>`_, build T10
+     - top
+     - routed; the stream branch's west net raised a level (flat skew 102.0 ps)
+     - +25.2 (flow's final report)
+     - 0
+     - +1.9 (FF, flow's final report)
+     - 0
+     - not run
+     - as the release build
+   * - `route_fifth <route_fifth.rst>`_, build T11
+     - top
+     - routed; a repeater on that net, then the raise (flat skew 83.4 ps, passes)
+     - +16.7 (flow's final report)
+     - 0
+     - +16.1 (FF, flow's final report)
+     - 0
+     - not run
+     - as the release build
+   * - `route_fifth <route_fifth.rst>`_, release run
+     - both
+     - make signoff of 0ddb595 in a fresh clone (top from the tree step of T11's placement): slice SIGNOFF PASS with --release (11:13), top SIGNOFF PASS with --record (10:56) and «TOPREL»; flat skew 83.4 ps passes, the view check fails
+     - slice +26.1, top +16.7
+     - 0
+     - slice +6.1, top +16.1 (FF); flat +6.1
+     - 0
+     - 0
+     - slice 14,734 um2 die, top 4,514 um2 of cells
