@@ -236,7 +236,7 @@ in the RTL (the equivalence and RTL reports). The runs of
      - as the release build
    * - `route_fifth <route_fifth.rst>`_, release run
      - both
-     - make signoff of 0ddb595 in a fresh clone (top from the tree step of T11's placement): slice SIGNOFF PASS with --release (11:13), top SIGNOFF PASS with --record (10:56) and «TOPREL»; flat skew 83.4 ps passes, the view check fails
+     - make signoff of 0ddb595 in a fresh clone (top from the tree step of T11's placement): slice SIGNOFF PASS with --release (11:13), top SIGNOFF PASS with --record (10:56) and SIGNOFF PASS with --release (11:47); flat skew 83.4 ps passes, the view check fails
      - slice +26.1, top +16.7
      - 0
      - slice +6.1, top +16.1 (FF); flat +6.1

@@ -233,3 +233,18 @@ power from 136.98 to 136.97 mW (runs/signoff.csv).
 ``signoff run signoff/stats_slice.toml --release`` (11:13)::
 
     SIGNOFF PASS stats_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/stats_top.toml --release`` on the release build
+(11:47), with the row that the ``--record`` run wrote, ended::
+
+    PASS  mutants      2 of 2 items passed, 1576 s
+    PASS  drc          3 of 3 items passed, 2134 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stats_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make -k -j2 handoff`` in the same clone (11:46 to 11:50) built every view
+of both levels, and its SVF replay matched all 108 TDO bits over 2,566 core
+cycles of BIST. A clean-clone trial of ``.ci/run`` with an empty HOME passed
+on commit 0ddb595 in under 10 minutes (11:48 to 11:57).
