@@ -24,7 +24,7 @@ SLICE_ENV = NETLIST=$(SLICE)/1_synth.v RESULTS=$(SLICE) LEVEL=stats_slice \
 	MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
 	MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
-	TEST_PORTS="test_mode scan_en" BIST_MODE_PIN="bist_mode_q*/QN"
+	TEST_PORTS="test_mode scan_en" BIST_MODE_PIN="bist_mode_q*/QN" VIEW_WHEN_PIN=pix_tvalid
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global slice-place slice-report slice-image slice-abstract
 slice-synth: $(SLICE)/1_synth.v
@@ -152,7 +152,7 @@ TOP_ENV = NETLIST=$(TOP)/1_synth.v RESULTS=$(TOP) LEVEL=stats_top \
 	MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib" \
 	BLOCK_LIBS="$(SLICE)/stats_slice_CORNER.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
-	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*"
+	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*" VIEW_WHEN_PIN=pix0_tvalid
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-report top-image
 top-synth: $(TOP)/1_synth.v

@@ -135,6 +135,9 @@ check-cases: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt $(SLICE)/stats_slice_
 	grep -q 'setup u_slice[0-3]/rd_addr\[3\]' $(CASE_WORK)/view_timing.txt
 	grep -q 'setup stats_slice/rd_addr\[3\]' $(CASE_WORK)/view_timing.txt
 	grep -q "pin 'u_input.frame_missing_reg/D' not found" $(CASE_WORK)/view_timing.txt
-	@for name in slvt utilization chains skew flat_timing idle_power view_timing; do \
+	cp $(CHECK_CASES)/truncated.spef $(CASE_WORK)/truncated.spef
+	python3 scripts/ground_port_coupling.py $(CASE_WORK)/truncated.spef > $(CASE_WORK)/ground_port_coupling.txt 2>&1; \
+		test $$? -eq 1
+	@for name in slvt utilization chains skew flat_timing idle_power view_timing ground_port_coupling; do \
 		echo "$$name: $$(tail -n 1 $(CASE_WORK)/$$name.txt)"; \
 	done

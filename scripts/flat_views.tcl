@@ -20,6 +20,13 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(OUTPUT).spef
+
+  # The slice is read under an instance path in the flat checks, where
+  # OpenSTA drops the coupling capacitors at its port nodes: they are
+  # written as capacitors to ground, as OpenSTA counts them.
+  if {$::env(LEVEL) eq "stats_slice"} {
+    puts [exec python3 scripts/ground_port_coupling.py $::env(OUTPUT).spef]
+  }
 } else {
   set parasitics estimated
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -19,8 +19,14 @@ set_case_analysis 1 [get_pins {u_mbist.bist_mode$_*/QN}]
 # its scan input changes nothing (scripts/prove_scan_select.py proves it for
 # every scan flop of the kit). The chain paths through the slices' scan pins
 # into clk registers are therefore not timed for setup at the core period.
-# Hold stays timed, and the crossing into ring_clk keeps its bound.
-set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_slice*/scan_out[*]}] -to [get_clocks clk]
+# Hold stays timed, and the crossing into ring_clk keeps its bound. A
+# session that writes the top's timing view sets ::timing_model_view and
+# leaves scan_en free, so there the chain paths are timed at the core period
+# and the view keeps its setup arcs at scan_in.
+if {![info exists ::timing_model_view]} {
+  # Chain paths through the slices' scan pins, with scan_en at 0
+  set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_slice*/scan_out[*]}] -to [get_clocks clk]
+}
 
 source [file join $sdc_dir stats_top_derates.sdc]
 source [file join $sdc_dir stats_top_ports.sdc]
