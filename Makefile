@@ -85,9 +85,10 @@ $(SLICE)/4_cts.odb: $(SLICE)/3_3_scan.odb flow/scripts/cts.tcl
 	$(SLICE_ENV) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) HOLD_KEEP_PINS="u_hist.*/wdata_in*" \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(SLICE)/4_cts.log 2>&1
 
-.PHONY: slice-grt slice-route slice-final slice-gds slice-final-image slice
+.PHONY: slice-grt slice-route slice-eco slice-final slice-gds slice-final-image slice
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_2_route.odb
+slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-final-image: $(SLICE)/6_final.png
@@ -100,7 +101,10 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(SLICE)/5_2_route.log 2>&1
 
-$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/routed_spef.tcl
+	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 $(OPENROAD_LAYOUT) flow/scripts/eco.tcl > $(SLICE)/5_3_eco.log 2>&1
+
+$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(SLICE_ENV) $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(SLICE)/6_final.log 2>&1
 
 $(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -197,10 +201,11 @@ $(TOP)/3_place.png: $(TOP)/3_2_place.odb flow/scripts/image_boxes.tcl flow/scrip
 # rules' values, for the supply straps there.
 TOP_LAYER_RC = M8 8.4e-3 M9 8.9e-3
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-final-image top
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-image top
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-final-image: $(TOP)/6_final.png
@@ -217,7 +222,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/routed_spef.tcl
+	$(TOP_ENV) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/eco.tcl > $(TOP)/5_3_eco.log 2>&1
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(TOP_ENV) LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(TOP)/6_final.log 2>&1
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
-read_db $::env(RESULTS)/5_2_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 
 # Drive repair on the routed wires. A routed net can take a slower edge than
 # global routing's estimate allowed for: in build T11 the top's broadcast of
@@ -12,7 +12,8 @@ read_db $::env(RESULTS)/5_2_route.odb
 # footprint and pins, so no wire moves. Macros and blocks are left to
 # sign-off's check.
 set slew_limit 320.0
-set ::env(ROUTED_SPEF) $::env(RESULTS)/5_2_route_slow.spef
+set ::env(ROUTED_DB) $::env(RESULTS)/5_3_eco.odb
+set ::env(ROUTED_SPEF) $::env(RESULTS)/5_3_eco_slow.spef
 exec openroad -no_init -exit [file join [file dirname [info script]] routed_spef.tcl] \
   >& $::env(RESULTS)/6_routed_spef.log
 set ::clock_tree_built 1

@@ -1,0 +1,179 @@
+# ECO on the routed database: loads whose edge comes within 10% of the slew
+# limit at SS on the extracted wires. A routed net can take a slower edge at
+# its far loads than global routing's estimate allowed for: in the release
+# build of commit 75ee63a the top's net4910 (a BUFx5 driving 80 gates along
+# 24 um) gave 194 ps at its driver and 365 ps at its farthest load, against
+# the kit's 320 ps, and the SLVT flavour of the driver still gave 349 ps.
+# Each such net hands its slow loads to a new buffer placed among them. The
+# buffers alone are legalized, and the two nets of each split are routed
+# again; every other wire stays. A level with no such load is copied as it
+# is. Drivers whose own edge is slow are final.tcl's.
+
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+
+set slew_limit 320.0
+set threshold [expr {0.9 * $slew_limit}]
+set buffer_cell BUFx6f_ASAP7_75t_SL
+set routed $::env(RESULTS)/5_2_route.odb
+set output $::env(RESULTS)/5_3_eco.odb
+
+# Extraction rewrites the wires of the database that it reads, so it runs in
+# a session of its own (routed_spef.tcl), and this one reads the database
+# afresh.
+proc routed_slews {database spef log} {
+  set ::env(ROUTED_DB) $database
+  set ::env(ROUTED_SPEF) $spef
+  exec openroad -no_init -exit [file join [file dirname [info script]] routed_spef.tcl] >& $log
+}
+
+# Input pins of standard cells over the threshold, by net
+proc slow_loads {threshold} {
+  set found [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *_ASAP7_75t_*" *] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend found [get_full_name $net] [list [get_full_name $pin] $slew]
+  }
+  return $found
+}
+
+read_db $routed
+set block [ord::get_db_block]
+routed_slews $routed $::env(RESULTS)/5_3_eco_before_slow.spef $::env(RESULTS)/5_3_eco_before_spef.log
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS)/5_3_eco_before_slow.spef
+set slow [slow_loads $threshold]
+
+if {[dict size $slow] == 0} {
+  puts "eco: no load within 10% of the slew limit at SS, database copied"
+  file copy -force $routed $output
+  exit
+}
+
+# Clock nets are the tree's, and a net driven by a block or macro pin has
+# no standard-cell driver to relieve: both stop the stage.
+foreach net [dict keys $slow] {
+  foreach driver [sta::net_driver_pins [get_nets $net]] {
+    set cell [get_cells -of_objects $driver]
+    if {![string match "*_ASAP7_75t_*" [get_property $cell ref_name]]} {
+      error "eco: net $net is driven by [get_full_name $driver] ([get_property $cell ref_name]), not a standard cell"
+    }
+  }
+  foreach entry [dict get $slow $net] {
+    if {[get_property [get_pins [lindex $entry 0]] is_clock]} {
+      error "eco: [lindex $entry 0] on $net is a clock pin"
+    }
+  }
+}
+
+# Layers as in global_route.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_RC)]} {
+  foreach {layer resistance} $::env(LAYER_RC) {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_macro_extension $::env(MACRO_EXTENSION)
+global_route -start_incremental
+
+set index 0
+set touched {}
+set buffers {}
+dict for {net entries} $slow {
+  set pins {}
+  set x 0.0
+  set y 0.0
+  set worst 0.0
+  foreach entry $entries {
+    lassign $entry name slew
+    lappend pins [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+    set worst [expr {max($worst, $slew)}]
+  }
+  set count [llength $pins]
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+  set name eco_slew_buffer_$index
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location $location \
+    -buffer_name $name -net_name eco_slew_net_$index
+  # insert_buffer appends a number to the names that it is given, so the
+  # buffer is found as the new driver of the loads.
+  set driver [sta::net_driver_pins [get_nets -of_objects [lindex $pins 0]]]
+  set buffer [get_full_name [get_cells -of_objects $driver]]
+  if {![string match "${name}*" $buffer]} {
+    error "eco: the loads of $net are driven by $buffer, not by the new buffer"
+  }
+  puts [format "eco: %s, %d loads up to %.1f ps at SS, to %s at (%.1f, %.1f)" $net $count $worst $buffer \
+    {*}$location]
+  lappend touched $net
+  lappend buffers $buffer
+  incr index
+}
+
+# Only the new buffers move.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Both nets of each split are routed again.
+foreach name $buffers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+foreach name [lsort -unique $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(RESULTS)/5_3_eco_antennas.rpt
+global_connect
+check_supplies
+write_db $output.new
+
+# The split nets on the new wires, in a session of their own again. A load
+# still over the limit stops the stage.
+routed_slews $output.new $::env(RESULTS)/5_3_eco_after_slow.spef $::env(RESULTS)/5_3_eco_after_spef.log
+read_spef -corner slow $::env(RESULTS)/5_3_eco_after_slow.spef
+set worst 0.0
+foreach name [lsort -unique $touched] {
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+}
+puts [format "eco: %d nets split, worst edge on them %.1f ps at SS (%s)" [llength $buffers] $worst $where]
+if {$worst > $slew_limit} {
+  error "eco: $where still at $worst ps"
+}
+file rename -force $output.new $output
