@@ -53,6 +53,9 @@ set slow [slow_loads $threshold]
 if {[dict size $slow] == 0} {
   puts "eco: no load within 10% of the slew limit at SS, database copied"
   file copy -force $routed $output
+  # file copy keeps the routed database's time, which would leave the copy
+  # older than this script for make.
+  file mtime $output [clock seconds]
   exit
 }
 
