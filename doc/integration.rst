@@ -73,16 +73,25 @@ A budget is the part of the cycle that the chip may use outside the engine.
 Every budget counts from the clock edge as the engine's registers see it
 (their mean clock arrival at that corner), and the minimum delay on every
 port is 0. The engine is timed with a ``BUFx4_ASAP7_75t_R`` driving each
-input and 5 fF on each output. Its timing views give setup and hold at 40 ps
-input transition on data pins and 20 ps on ``clk``, so the chip's drivers
-should be at least that sharp. The views hold one clock-to-output table for
-each output, for the latest arrival, so hold at their outputs reads up to
-33.2 ps optimistic at SS in the engine's view (27.8 ps in the slice's), the
-engine's ``scan_en`` setup arc 20.9 ps, and slower input edges than 40 ps
-make their setup and hold arcs optimistic too (view check of the release
-build). Where the chip's margins at the engine's
-ports are small, it should time the engine flat, from the netlists and SPEF
-of the hand-off.
+input and 5 fF on each output. Its timing views give setup and hold as
+tables over the data pin's transition (10 to 320 ps) at 20 ps on ``clk``,
+and for each output a late and an early clock-to-output arc, each timed at
+the port at seven external loads (0 to 80 fF). The two arcs stand under
+opposite ``when`` conditions on ``pix0_tvalid`` (``pix_tvalid`` in the
+slice's view). The delay does not depend on that pin: the condition only
+lets a timer without state analysis keep both arcs, the later for setup and
+the earlier for hold. OpenSTA does so (the view check below); no other
+timer was tried. The chip must therefore not hold ``pix0_tvalid``
+constant by case analysis while it times the engine by its view, or one of
+the two arcs drops out. The view check of the release build holds each
+level's view alone to flat timing within 3.4 ps at every port group,
+corner and mode, and the slice's view in the top's context within 4.7 ps
+at every pin but one: hold at ``u_slice2/bist_fail[5]`` reads 5.3 ps
+optimistic at SS, on a long net of the top (README, open items). The
+views' output tables are timed over lumped loads, so a long resistive net
+beyond an output pin is left to the timer's driver model. Where the chip's
+margins at the engine's ports are a few ps, it should time the engine flat,
+from the netlists and SPEF of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +197,7 @@ tree, with its three root clock gates and its SRAMs, is delayed at its root
 until its registers' mean arrival equals the slices' pin arrival plus that
 latency. In build T1 the registers of both levels sat about 450 ps behind
 ``clk`` at SS. Skew across the whole engine must stay within 100 ps in flat
-timing; the release build reads 83.4 ps at SS and 69.3 ps at FF over
+timing; the release build reads 93.0 ps at SS and 70.5 ps at FF over
 every register and memory clock pin of ``clk``, from its netlists and
 SPEF.
 
@@ -399,9 +408,10 @@ Hand-off views
      - every occupied layer blocked
    * - Liberty
      - slice and top, at SS, TT and FF
-     - one corner a session, without driving cells, at 40 ps on data inputs
-       and 20 ps on ``clk``, setup and hold arcs corrected for the 5% OCV
-       derate, with the mean clock latency beside it
+     - one corner a session, without driving cells, at 20 ps on ``clk``;
+       setup and hold over the data pin's transition, late and early
+       clock-to-output arcs over the load (conditions above), all with the
+       5% OCV derate; the mean clock latency beside it
    * - netlist
      - slice, top
      - with and without supply pins, tap and filler cells left out

@@ -12,8 +12,9 @@ commit 894ff21, which every run of `route_second <route_second.rst>`_ used.
 It changed once since, at commit 8029834, with its reasons: 16 correlator
 lanes (the review of the first synthesis) and the slices' scan chains joined
 in the RTL (the equivalence and RTL reports). The runs of
-`route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_ and
-`route_fifth <route_fifth.rst>`_ used that RTL.
+`route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
+`route_fifth <route_fifth.rst>`_ and `views_sixth <views_sixth.rst>`_ used
+that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +244,30 @@ in the RTL (the equivalence and RTL reports). The runs of
      - 0
      - 0
      - slice 14,734 um2 die, top 4,514 um2 of cells
+   * - `views_sixth <views_sixth.rst>`_, views on the build of 0ddb595
+     - both
+     - views rewritten in a scratch folder, flat SPEF with port couplings grounded: view check passes at all three corners (largest optimism 4.9 ps), where it had 61 findings over 5 ps
+     - as route_fifth's release run
+     - 0
+     - as route_fifth's release run
+     - 0
+     - 0
+     - as route_fifth's release run
+   * - `views_sixth <views_sixth.rst>`_, release run, first top
+     - top
+     - built from the floorplan on the new views; sign-off fails electrical (net4910, 365.0 ps at SS against 320 ps) and record
+     - +18.1 (sign-off, SS)
+     - 0
+     - +12.3 (sign-off); flat +6.1
+     - 0
+     - 0
+     - 4,488 um2 of cells
+   * - `views_sixth <views_sixth.rst>`_, release run
+     - both
+     - RELEASE_ROW
+     - slice +26.1, top +17.5
+     - 0
+     - slice +6.1, top +11.5 (FF); flat +6.1
+     - 0
+     - 0
+     - slice 14,734 um2 die, top 4,488 um2 of cells
