@@ -264,7 +264,7 @@ that RTL.
      - 4,488 um2 of cells
    * - `views_sixth <views_sixth.rst>`_, release run
      - both
-     - RELEASE_ROW
+     - make signoff of 75ee63a, then e269d27 with the ECO stage, in a fresh clone: slice SIGNOFF PASS with --release (16:44), top SIGNOFF PASS with --record (15:42) and --release (16:44); flat skew 93.0 ps passes, the view check fails by one pin (5.3 ps)
      - slice +26.1, top +17.5
      - 0
      - slice +6.1, top +11.5 (FF); flat +6.1

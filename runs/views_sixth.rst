@@ -123,4 +123,16 @@ Results of the second ``make signoff`` (15:23 to 17:10):
   timer's driver model, which is where the remaining error sits. It is in
   signoff/pending.
 
-RELEASE_RUNS
+Then ``make -k -j2 handoff`` (to 17:16) built every view of both levels,
+and the sign-off runs with ``--release``:
+
+- Slice (16:44 to 17:14, on the GDS that the second ``make signoff``
+  streamed): SIGNOFF PASS, 28 checks passed. Setup +26.1 ps at SS, hold
+  +6.1 ps at FF, static drop 0.396%, 28.02 mW, clock skew 34.8 ps, clock
+  pin slew 51.9 ps. An earlier ``--release`` (13:59 to 14:19) judged the
+  same ``6_final.odb`` with a GDS streamed at 13:17, and also passed.
+- Top (16:44 to 17:37): SIGNOFF PASS, 29 checks passed, the record among
+  them, with the figures of ``--record`` above.
+
+A clean-clone run of ``.ci/run`` with an empty HOME passed on commit 9af5c28
+in 9 min 13 s.
