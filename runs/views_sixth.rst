@@ -120,8 +120,8 @@ Results of the second ``make signoff`` (15:23 to 17:10):
   SS) and 4.6 ps (hold at ``u_slice3/ready``, SS, shift); each level alone
   is within 3.4 ps. The views' clock-to-output tables are timed at the
   port over lumped loads, and a resistive net beyond the pin is left to the
-  timer's driver model, which is where the remaining error sits. It is in
-  signoff/pending.
+  timer's driver model; that is the likely source of the remaining error,
+  which no run has isolated. It is in signoff/pending.
 
 Then ``make -k -j2 handoff`` (to 17:16) built every view of both levels,
 and the sign-off runs with ``--release``:
@@ -130,7 +130,8 @@ and the sign-off runs with ``--release``:
   streamed): SIGNOFF PASS, 28 checks passed. Setup +26.1 ps at SS, hold
   +6.1 ps at FF, static drop 0.396%, 28.02 mW, clock skew 34.8 ps, clock
   pin slew 51.9 ps. An earlier ``--release`` (13:59 to 14:19) judged the
-  same ``6_final.odb`` with a GDS streamed at 13:17, and also passed.
+  same ``6_final.odb`` with the GDS streamed by the first layout run
+  (before 13:23), and also passed.
 - Top (16:44 to 17:37): SIGNOFF PASS, 29 checks passed, the record among
   them, with the figures of ``--record`` above.
 
