@@ -130,9 +130,12 @@ $(SLICE)/stats_slice.lef: $(SLICE)/6_final.odb flow/scripts/abstract.tcl
 
 # One corner a session
 $(SLICE)/stats_slice_%.lib: $(SLICE)/6_final.odb flow/scripts/timing_model.tcl flow/scripts/timing_margins.tcl \
-		flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc flow/sdc/stats_slice_derates.sdc
+		flow/scripts/clock_pin_load.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc \
+		flow/sdc/stats_slice_derates.sdc
 	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(SLICE)/7_model_$*.log 2>&1
 	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/timing_margins.tcl > $(SLICE)/7_margins_$*.log 2>&1 || \
+		{ rm -f $@; exit 1; }
+	$(SLICE_ENV) CORNERS=$* $(OPENROAD) flow/scripts/clock_pin_load.tcl > $(SLICE)/7_clock_pin_$*.log 2>&1 || \
 		{ rm -f $@; exit 1; }
 
 # The top is built on the slice's views. Their digest changes only when

@@ -93,7 +93,7 @@ $(HANDOFF_TOP)/stats_top.lef: $(HANDOFF_TOP)/final_files.txt $(HANDOFF_SLICE)/fi
 TOP_BLOCK_LIBS = $(HANDOFF_SLICE)/stats_slice_CORNER.lib
 
 $(HANDOFF_SLICE)/stats_slice_%.lib: $(HANDOFF_STAGE)/stats_slice/links flow/scripts/timing_model.tcl \
-		flow/scripts/timing_margins.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc \
+		flow/scripts/timing_margins.tcl flow/scripts/clock_pin_load.tcl flow/sdc/stats_slice_func.sdc flow/sdc/stats_slice_ports.sdc \
 		flow/sdc/stats_slice_derates.sdc
 	@grep -q 'info exists ::timing_model_view' flow/sdc/stats_slice_ports.sdc || \
 		{ echo "flow/sdc/stats_slice_ports.sdc sets driving cells in the timing model's session"; exit 1; }
@@ -101,11 +101,13 @@ $(HANDOFF_SLICE)/stats_slice_%.lib: $(HANDOFF_STAGE)/stats_slice/links flow/scri
 		> $(HANDOFF_STAGE)/stats_slice/model_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/model_$*.log; exit 1)
 	$(SLICE_ENV) RESULTS=$(HANDOFF_STAGE)/stats_slice CORNERS=$* $(OPENROAD) flow/scripts/timing_margins.tcl \
 		> $(HANDOFF_STAGE)/stats_slice/margins_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/margins_$*.log; exit 1)
+	$(SLICE_ENV) RESULTS=$(HANDOFF_STAGE)/stats_slice CORNERS=$* $(OPENROAD) flow/scripts/clock_pin_load.tcl \
+		> $(HANDOFF_STAGE)/stats_slice/clock_pin_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_slice/clock_pin_$*.log; exit 1)
 	mv $(HANDOFF_STAGE)/stats_slice/stats_slice_$*.lib $@
 
 $(HANDOFF_TOP)/stats_top_%.lib: $(HANDOFF_STAGE)/stats_top/links $(HANDOFF_SLICE)/stats_slice_%.lib \
-		flow/scripts/timing_model.tcl flow/scripts/timing_margins.tcl flow/sdc/stats_top_func.sdc \
-		flow/sdc/stats_top_ports.sdc flow/sdc/stats_top_derates.sdc
+		flow/scripts/timing_model.tcl flow/scripts/timing_margins.tcl flow/scripts/clock_pin_load.tcl \
+		flow/sdc/stats_top_func.sdc flow/sdc/stats_top_ports.sdc flow/sdc/stats_top_derates.sdc
 	@grep -q 'info exists ::timing_model_view' flow/sdc/stats_top_ports.sdc || \
 		{ echo "flow/sdc/stats_top_ports.sdc sets driving cells in the timing model's session"; exit 1; }
 	$(TOP_ENV) RESULTS=$(HANDOFF_STAGE)/stats_top BLOCK_LIBS=$(TOP_BLOCK_LIBS) CORNERS=$* \
@@ -114,6 +116,9 @@ $(HANDOFF_TOP)/stats_top_%.lib: $(HANDOFF_STAGE)/stats_top/links $(HANDOFF_SLICE
 	$(TOP_ENV) RESULTS=$(HANDOFF_STAGE)/stats_top BLOCK_LIBS=$(TOP_BLOCK_LIBS) CORNERS=$* \
 		$(OPENROAD) flow/scripts/timing_margins.tcl \
 		> $(HANDOFF_STAGE)/stats_top/margins_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/margins_$*.log; exit 1)
+	$(TOP_ENV) RESULTS=$(HANDOFF_STAGE)/stats_top BLOCK_LIBS=$(TOP_BLOCK_LIBS) CORNERS=$* \
+		$(OPENROAD) flow/scripts/clock_pin_load.tcl \
+		> $(HANDOFF_STAGE)/stats_top/clock_pin_$*.log 2>&1 || (tail -5 $(HANDOFF_STAGE)/stats_top/clock_pin_$*.log; exit 1)
 	mv $(HANDOFF_STAGE)/stats_top/stats_top_$*.lib $@
 
 # Netlists with and without supply pins
