@@ -1,15 +1,4 @@
-# Effective load of the clock pin in a level's Liberty view, one corner a
-# session, after timing_margins.tcl.
-#
-# write_timing_model gives the clock pin the whole capacitance of the net
-# behind it, and a timer at the level above charges its driver with that as
-# one lumped load. In the slice the clock port reaches its first tree buffer
-# over a wire of about 1.3 kohm, which shields half of that capacitance: the
-# top's last spine buffer took 2.2 ps longer by the view than flat, and every
-# register of the slice was clocked that much later (u_slice2 at SS). Here
-# the level's clock net is driven by the cell that ends the top's tree, with
-# its parasitics, and the pin gets the lumped capacitance at which that cell
-# takes the same time, for each edge.
+# Effective load of a level's clock pin in its Liberty view, one corner a session
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
@@ -21,8 +10,11 @@ set liberty $::env(RESULTS)/$::env(LEVEL)_$corner.lib
 set spef $::env(RESULTS)/$::env(LEVEL)_$corner.spef
 set clock_port clk
 
-# The top's tree ends in this cell at each slice (clock_spine_*_pin), and
-# the integration notes ask the same of the chip's tree at the top.
+# write_timing_model gives the clock pin the whole capacitance of the net,
+# and the level above charges its driver with that as one lumped load. In
+# the slice half of it lies behind a 1.3 kohm wire, and the view clocked the
+# registers 2.9 ps late. The pin gets instead the lumped load at which the
+# cell that ends the top's spines takes as long as on the net itself.
 set driver_cell BUFx12f_ASAP7_75t_L
 set input_slew 20
 
