@@ -4,10 +4,14 @@
 # build of commit 75ee63a the top's net4910 (a BUFx5 driving 80 gates along
 # 24 um) gave 194 ps at its driver and 365 ps at its farthest load, against
 # the kit's 320 ps, and the SLVT flavour of the driver still gave 349 ps.
-# Each such net hands its slow loads to a new buffer placed among them. The
-# buffers alone are legalized, and the two nets of each split are routed
-# again; every other wire stays. A level with no such load is copied as it
-# is. Drivers whose own edge is slow are final.tcl's.
+# Each such net hands its slow loads to a new buffer placed among them. A
+# net driven by a slice or macro pin hands all its loads to a buffer at that
+# pin, since the block's driver can't be sized from here: in the top rebuilt
+# on the views of commit 92b2734, u_slice0/rd_data[20] gave 286 ps at the
+# pin and 291 ps at its load. The buffers alone are legalized, and the two
+# nets of each split are routed again; every other wire stays. A level with
+# no such load is copied as it is. Drivers whose own edge is slow are
+# final.tcl's.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
@@ -59,14 +63,12 @@ if {[dict size $slow] == 0} {
   exit
 }
 
-# Clock nets are the tree's, and a net driven by a block or macro pin has
-# no standard-cell driver to relieve: both stop the stage.
+# Clock nets are the tree's, and stop the stage. So does a net with other
+# than one driver.
 foreach net [dict keys $slow] {
-  foreach driver [sta::net_driver_pins [get_nets $net]] {
-    set cell [get_cells -of_objects $driver]
-    if {![string match "*_ASAP7_75t_*" [get_property $cell ref_name]]} {
-      error "eco: net $net is driven by [get_full_name $driver] ([get_property $cell ref_name]), not a standard cell"
-    }
+  set drivers [sta::net_driver_pins [get_nets $net]]
+  if {[llength $drivers] != 1} {
+    error "eco: net $net has [llength $drivers] drivers"
   }
   foreach entry [dict get $slow $net] {
     if {[get_property [get_pins [lindex $entry 0]] is_clock]} {
@@ -91,6 +93,7 @@ global_route -start_incremental
 set index 0
 set touched {}
 set buffers {}
+set units [$block getDbUnitsPerMicron]
 dict for {net entries} $slow {
   set pins {}
   set x 0.0
@@ -106,8 +109,27 @@ dict for {net entries} $slow {
     set worst [expr {max($worst, $slew)}]
   }
   set count [llength $pins]
-  set units [$block getDbUnitsPerMicron]
   set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+
+  # A block's pin: every load, and the buffer at the pin
+  set driver [sta::net_driver_pins [get_nets $net]]
+  set driver_cell [get_cells -of_objects $driver]
+  if {![string match "*_ASAP7_75t_*" [get_property $driver_cell ref_name]]} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $net]] {
+      if {[get_full_name $pin] ne [get_full_name $driver]} {
+        lappend pins $pin
+      }
+    }
+    set count [llength $pins]
+    set iterm [[$block findInst [get_full_name $driver_cell]] findITerm [get_property $driver lib_pin_name]]
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      error "eco: no location for [get_full_name $driver]"
+    }
+    set location [list [expr {$px / $units}] [expr {$py / $units}]]
+    puts "eco: $net is driven by [get_full_name $driver] ([get_property $driver_cell ref_name])"
+  }
   set name eco_slew_buffer_$index
   insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location $location \
     -buffer_name $name -net_name eco_slew_net_$index
