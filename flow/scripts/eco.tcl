@@ -142,7 +142,6 @@ dict for {net entries} $slow {
   }
   puts [format "eco: %s, %d loads up to %.1f ps at SS, to %s at (%.1f, %.1f)" $net $count $worst $buffer \
     {*}$location]
-  lappend touched $net
   lappend buffers $buffer
   incr index
 }
@@ -161,7 +160,9 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Both nets of each split are routed again.
+# Both nets of each split are routed again. They are found from the
+# buffer's pins, since the database escapes a bus bit's brackets
+# (slice_rd_data\[20\]) where the timer's name has none.
 foreach name $buffers {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -189,7 +190,11 @@ routed_slews $output.new $::env(RESULTS)/5_3_eco_after_slow.spef $::env(RESULTS)
 read_spef -corner slow $::env(RESULTS)/5_3_eco_after_slow.spef
 set worst 0.0
 foreach name [lsort -unique $touched] {
-  foreach pin [get_pins -of_objects [get_nets $name]] {
+  set timed_net [get_nets -quiet $name]
+  if {[llength $timed_net] != 1} {
+    error "eco: the timer finds [llength $timed_net] nets for $name"
+  }
+  foreach pin [get_pins -of_objects $timed_net] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
       set worst $slew
