@@ -18,6 +18,15 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 
 set slew_limit 320.0
 set threshold [expr {0.9 * $slew_limit}]
+
+# The slice's view gives its outputs' delays over lumped loads, which hold
+# to flat timing within 5 ps only on short nets. In the top rebuilt on the
+# views of commit 92b2734, u_slice0/rd_data[10] read 10.1 ps optimistic at
+# FF; its load's edge at SS is 231 ps by the view (265 ps flat). Six nets
+# from u_slice0 read over 200 ps by the view, and every other slice output
+# was within 4.8 ps. A net from a slice is therefore buffered at 200 ps.
+set block_cells {stats_slice}
+set block_threshold 200.0
 set buffer_cell BUFx6f_ASAP7_75t_SL
 set routed $::env(RESULTS)/5_2_route.odb
 set output $::env(RESULTS)/5_3_eco.odb
@@ -31,15 +40,26 @@ proc routed_slews {database spef log} {
   exec openroad -no_init -exit [file join [file dirname [info script]] routed_spef.tcl] >& $log
 }
 
-# Input pins of standard cells over the threshold, by net
-proc slow_loads {threshold} {
+# Input pins of standard cells over the threshold of their net's driver,
+# by net
+proc slow_loads {threshold block_cells block_threshold} {
   set found [dict create]
+  set lowest [expr {min($threshold, $block_threshold)}]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *_ASAP7_75t_*" *] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $threshold} {
+    if {$slew eq "" || $slew <= $lowest} {
       continue
     }
     set net [get_nets -of_objects $pin]
+    set limit $threshold
+    foreach driver [sta::net_driver_pins $net] {
+      if {[get_property [get_cells -of_objects $driver] ref_name] in $block_cells} {
+        set limit $block_threshold
+      }
+    }
+    if {$slew <= $limit} {
+      continue
+    }
     dict lappend found [get_full_name $net] [list [get_full_name $pin] $slew]
   }
   return $found
@@ -52,10 +72,10 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS)/5_3_eco_before_slow.spef
-set slow [slow_loads $threshold]
+set slow [slow_loads $threshold $block_cells $block_threshold]
 
 if {[dict size $slow] == 0} {
-  puts "eco: no load within 10% of the slew limit at SS, database copied"
+  puts "eco: no load within 10% of the slew limit at SS, nor over $block_threshold ps from a slice, database copied"
   file copy -force $routed $output
   # file copy keeps the routed database's time, which would leave the copy
   # older than this script for make.
