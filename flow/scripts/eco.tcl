@@ -198,7 +198,47 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The detailed router can stop with DRT-1231 (a pin without an access point)
+# on a net that the ECO didn't touch: the fresh release build of commit
+# 90a1d75 stopped on the scan enable pin of a flop some 40 um from every new
+# buffer. The pin's net then loses its wires too, keeping its guides, and
+# the router runs again, at most four times; any other error stops the
+# stage, as does a fifth stop.
+set rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $attempt >= 5} {
+    error "eco: detailed routing stopped on attempt $attempt: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the pin $pin_name that the router names"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on the pin $pin_name that the router names"
+  }
+  set net [$iterm getNet]
+  if {[$net getName] in $rerouted} {
+    error "eco: the router stopped twice on [$net getName] ($pin_name)"
+  }
+  puts "eco: detailed routing stopped on $pin_name without an access point, attempt $attempt; [$net getName] routed again"
+  lappend rerouted [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $rerouted] nets routed again after DRT-1231: [join $rerouted { }]"
 check_antennas -report_file $::env(RESULTS)/5_3_eco_antennas.rpt
 global_connect
 check_supplies
