@@ -101,8 +101,9 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(SLICE)/5_2_route.log 2>&1
 
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/routed_spef.tcl
-	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 $(OPENROAD_LAYOUT) flow/scripts/eco.tcl > $(SLICE)/5_3_eco.log 2>&1
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl \
+		flow/scripts/router_check.tcl
+	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 sh flow/scripts/eco_stage.sh $(SLICE) $(OPENROAD_LAYOUT) flow/scripts/eco.tcl
 
 $(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(SLICE_ENV) $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(SLICE)/6_final.log 2>&1
@@ -225,8 +226,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/routed_spef.tcl
-	$(TOP_ENV) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/eco.tcl > $(TOP)/5_3_eco.log 2>&1
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl \
+		flow/scripts/router_check.tcl
+	$(TOP_ENV) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" sh flow/scripts/eco_stage.sh $(TOP) \
+		$(OPENROAD_LAYOUT) flow/scripts/eco.tcl
 
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(TOP_ENV) LAYER_RC="$(TOP_LAYER_RC)" $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(TOP)/6_final.log 2>&1
@@ -303,6 +306,13 @@ check-flow-cases: $(SLICE)/3_1_global.odb
 		echo "turned_register_file.tcl: passed the floorplan check"; exit 1; \
 	fi
 	grep FAIL $(CASES)/turned_check.log
+	tclsh flow/scripts/router_check.tcl $(FLOW_CASES)/router_clean.log
+	for case in router_violations.log router_no_count.log; do \
+		if tclsh flow/scripts/router_check.tcl $(FLOW_CASES)/$$case > $(CASES)/$$case 2>&1; then \
+			echo "$$case: passed the router check"; exit 1; \
+		fi; \
+		echo "$$case: $$(head -1 $(CASES)/$$case)"; \
+	done
 
 # Constraints and taps of each level, on the placed slice and on the top's
 # placed database, or its netlist where the top is not placed

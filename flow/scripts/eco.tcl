@@ -15,6 +15,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] router_check.tcl]
 
 set slew_limit 320.0
 set threshold [expr {0.9 * $slew_limit}]
@@ -191,7 +192,20 @@ foreach name $buffers {
     }
   }
 }
-foreach name [lsort -unique $touched] {
+# Nets on which an earlier session's router stopped with DRT-1231 (below)
+set reroute_file $::env(RESULTS)/5_3_eco_reroute.txt
+set reroute {}
+if {[file exists $reroute_file]} {
+  set file [open $reroute_file]
+  set reroute [split [string trim [read $file]] \n]
+  close $file
+}
+foreach name $reroute {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco: $reroute_file names $name, which is not a net"
+  }
+}
+foreach name [lsort -unique [concat $touched $reroute]] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -200,23 +214,22 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental
 
 # The detailed router can stop with DRT-1231 (a pin without an access point)
-# on a net that the ECO didn't touch: the fresh release build of commit
+# on a net that the ECO didn't touch: the clean release build of commit
 # 90a1d75 stopped on the scan enable pin of a flop some 40 um from every new
-# buffer. The pin's net then loses its wires too, keeping its guides, and
-# the router runs again, at most four times; any other error stops the
-# stage, as does a fifth stop.
-set rerouted {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $attempt >= 5} {
-    error "eco: detailed routing stopped on attempt $attempt: $message"
+# buffer. Run again in the same session, the router then left 95 shorts and
+# spacing violations and did no more work in 64 iterations. So this session
+# adds the pin's net to 5_3_eco_reroute.txt and stops; the Makefile runs the
+# stage again in a new session, which takes that net's wires away with the
+# split nets' (keeping its guides) before the router runs. Any other error
+# stops the stage, and so does a router that ends with a violation.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+    error "eco: detailed routing stopped: $message"
   }
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -227,18 +240,20 @@ for {set attempt 1} {1} {incr attempt} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: no net on the pin $pin_name that the router names"
   }
-  set net [$iterm getNet]
-  if {[$net getName] in $rerouted} {
-    error "eco: the router stopped twice on [$net getName] ($pin_name)"
+  set net_name [[$iterm getNet] getName]
+  if {$net_name in $reroute} {
+    error "eco: the router stopped again on $pin_name, whose net $net_name had lost its wires"
   }
-  puts "eco: detailed routing stopped on $pin_name without an access point, attempt $attempt; [$net getName] routed again"
-  lappend rerouted [$net getName]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  set file [open $reroute_file a]
+  puts $file $net_name
+  close $file
+  puts "eco: reroute $net_name: detailed routing stopped on $pin_name without an access point"
+  error "eco: $net_name added to $reroute_file, run the stage again"
 }
-puts "eco: [llength $rerouted] nets routed again after DRT-1231: [join $rerouted { }]"
+if {[catch {check_router_log $log} message]} {
+  error "eco: $message (5_3_eco_drc.rpt)"
+}
+puts "eco: detailed routing ended with no violation; [llength $reroute] nets routed again after DRT-1231: [join $reroute { }]"
 check_antennas -report_file $::env(RESULTS)/5_3_eco_antennas.rpt
 global_connect
 check_supplies
