@@ -11,10 +11,11 @@ placed whole, with nothing of the chip placed or routed inside it.
 
 Figures here are the specification's or name the build that gave them, with
 builds lettered as in the run records *Second pass* to *Fifth pass*. The
-delivered ones are those of the release run of the fifth pass, one
-``make signoff`` of the release commit in a fresh clone, whose slice equals
-build C within 2% in every recorded figure and whose top equals build T11. Measured results against
-the targets are in the README's table.
+delivered ones are those of the release run of the seventh pass, one
+``make signoff`` and ``make handoff`` in a fresh clone (run record
+*Seventh pass*), whose slice equals build C within 2% in every recorded
+figure and whose top was built from its floorplan on the views of that
+pass. Measured results against the targets are in the README's table.
 
 
 Outline and layers
@@ -83,15 +84,29 @@ lets a timer without state analysis keep both arcs, the later for setup and
 the earlier for hold. OpenSTA does so (the view check below); no other
 timer was tried. The chip must therefore not hold ``pix0_tvalid``
 constant by case analysis while it times the engine by its view, or one of
-the two arcs drops out. The view check of the release build holds each
-level's view alone to flat timing within 3.4 ps at every port group,
-corner and mode, and the slice's view in the top's context within 4.7 ps
-at every pin but one: hold at ``u_slice2/bist_fail[5]`` reads 5.3 ps
-optimistic at SS, on a long net of the top (README, open items). The
-views' output tables are timed over lumped loads, so a long resistive net
-beyond an output pin is left to the timer's driver model. Where the chip's
-margins at the engine's ports are a few ps, it should time the engine flat,
-from the netlists and SPEF of the hand-off.
+the two arcs drops out.
+
+The ``clk`` pin's capacitance in each view is an effective one: the lumped
+load at which a ``BUFx12f_ASAP7_75t_L`` with a 20 ps input edge takes as
+long as it does on the level's own clock net with its parasitics, for each
+edge. It is lower than the net's total (the top at SS: 9.24 fF rising
+against 10.10 fF in all), because part of the net lies behind the wire to
+the first tree buffer. The views are accurate when the chip drives ``clk``
+with that cell close to the pin, as the top drives each slice. A weaker
+driver or a long wire at the pin shifts every register of the engine by a
+few ps against the view, and the chip should then time the engine flat.
+
+The views' output tables are timed over lumped loads, so a long resistive
+net beyond an output pin is left to the timer's driver model. Inside the
+engine, every net from a slice whose load's edge reads over 200 ps at SS
+is buffered at the slice's pin, so the slices drive short nets. The
+release build's view check holds each level's view alone to flat timing
+within 1.8 ps at every port group, corner and mode, and the slice's view
+in the top's context within 4.7 ps at every pin (setup at
+``u_slice2/bist_fail[1]`` at FF), against a limit of 5 ps. Where the
+chip's margins at the engine's ports are a few ps, or its nets from the
+engine's outputs are long, it should time the engine flat, from the
+netlists and SPEF of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +212,7 @@ tree, with its three root clock gates and its SRAMs, is delayed at its root
 until its registers' mean arrival equals the slices' pin arrival plus that
 latency. In build T1 the registers of both levels sat about 450 ps behind
 ``clk`` at SS. Skew across the whole engine must stay within 100 ps in flat
-timing; the release build reads 93.0 ps at SS and 70.5 ps at FF over
+timing; the release build reads 80.5 ps at SS and 73.0 ps at FF over
 every register and memory clock pin of ``clk``, from its netlists and
 SPEF.
 

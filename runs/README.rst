@@ -13,8 +13,8 @@ It changed once since, at commit 8029834, with its reasons: 16 correlator
 lanes (the review of the first synthesis) and the slices' scan chains joined
 in the RTL (the equivalence and RTL reports). The runs of
 `route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
-`route_fifth <route_fifth.rst>`_ and `views_sixth <views_sixth.rst>`_ used
-that RTL.
+`route_fifth <route_fifth.rst>`_, `views_sixth <views_sixth.rst>`_ and
+`views_seventh <views_seventh.rst>`_ used that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,30 @@ that RTL.
      - 0
      - 0
      - slice 14,734 um2 die, top 4,488 um2 of cells
+   * - `views_seventh <views_seventh.rst>`_, copy of the third release build
+     - both
+     - views with the clock pin's effective load (commit 92b2734) on the same databases: view check passes (largest optimism 4.5 ps), where it had one finding (5.3 ps)
+     - as views_sixth's release run
+     - 0
+     - as views_sixth's release run
+     - 0
+     - 0
+     - as views_sixth's release run
+   * - `views_seventh <views_seventh.rst>`_, top on the new views
+     - top
+     - built from the floorplan at commit 4566e5a; top SIGNOFF PASS with --record, flat skew 78.7 ps; the view check fails at ``u_slice0/rd_data[10]`` (10.1 ps at FF, a long net from the slice)
+     - +26.1 flat
+     - 0
+     - +6.1 flat
+     - 0
+     - 0
+     - not recorded
+   * - `views_seventh <views_seventh.rst>`_, release run
+     - both
+     - make signoff of 90a1d75, then eb0e1bd (the ECO router in a new session after DRT-1231), in a fresh clone on a new machine: slice SIGNOFF PASS with --release (01:02), top SIGNOFF PASS in make signoff (00:18), with --record (00:30) and --release (01:02); flat skew 80.5 ps, the view check passes (4.7 ps)
+     - slice +26.1, top +19.8
+     - 0
+     - slice +6.1, top +14.3 (FF); flat +6.1
+     - 0
+     - 0
+     - slice 14,734 um2 die, top 4,485 um2 of cells
