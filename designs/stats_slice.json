@@ -44,6 +44,7 @@
       "rtl/reg_block.sv",
       "rtl/mbist_ctrl.sv",
       "rtl/jtag_tap.sv",
+      "rtl/revision_cells.sv",
       "rtl/stats_top.sv",
       "tb/models/mem_fault_pkg.sv",
       "tb/models/fakeregfile_128x64.sv",

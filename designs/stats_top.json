@@ -27,6 +27,7 @@
     "rtl/reg_block.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/jtag_tap.sv",
+    "rtl/revision_cells.sv",
     "rtl/stats_top.sv"
   ],
   "inc": [],

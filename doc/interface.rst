@@ -446,6 +446,11 @@ Writes to read-only registers are ignored and answered as done. Configuration
 reads return the last value written, not the value in use. Reset values are
 0 unless given.
 
+The revision in ``ID`` and the version in ``IDCODE`` are the same four bits.
+They come from tie cells that a metal-only change can reconnect, so both
+read 0x1 in this release and always change together (Integration notes,
+section Metal-only changes).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 10 66
@@ -457,7 +462,8 @@ reads return the last value written, not the value in use. Reset values are
    * - 0x00
      - ``ID``
      - RO
-     - 0x5AF0_0001
+     - bits 31:16 engine code 0x5AF0, bits 15:4 zero, bits 3:0 revision
+       (0x1); 0x5AF0_0001 in all
    * - 0x04
      - ``CONTROL``
      - RW
@@ -547,7 +553,8 @@ Test-Logic-Reset, which selects ``IDCODE``.
      - data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x15AF_0001
+     - 32 bits, 0x15AF_0001: bits 31:28 version (the revision, 0x1), bits
+       27:12 part number 0x5AF0, bits 11:1 manufacturer 0x000, bit 0 1
    * - 1000
      - ``BIST_CTRL``
      - 1 bit; Update-DR with 1 starts a BIST run, with 0 does nothing

@@ -14,7 +14,8 @@ module jtag_tap
   output logic              bist_start_toggle,
   input  logic              bist_running,
   input  logic              bist_done,
-  input  logic [MACROS-1:0] bist_fail
+  input  logic [MACROS-1:0] bist_fail,
+  input  logic [3:0]        revision
 );
 
   // State codes as in the example encoding of IEEE 1149.1
@@ -120,7 +121,7 @@ module jtag_tap
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:      dr_shift <= IDCODE;
+        IR_IDCODE:      dr_shift <= {revision, IDCODE};
         IR_BIST_STATUS: dr_shift <= status;
         default:        dr_shift <= '0;
       endcase

@@ -47,7 +47,9 @@ module reg_block
   input  logic [1:0]  copy_finished,
   input  logic        stream_busy,
   input  logic [1:0]  half_finished,
-  input  logic        slices_ready
+  input  logic        slices_ready,
+
+  input  logic [3:0]  revision
 );
 
   // Register indices
@@ -261,7 +263,7 @@ module reg_block
   logic [31:0] read_value [REGISTERS];
   logic [31:0] read_data;
 
-  assign read_value[INDEX_ID] = ENGINE_ID;
+  assign read_value[INDEX_ID] = {ENGINE_ID, revision};
   assign read_value[INDEX_CONTROL] = {30'd0, af_enable, stats_enable};
   assign read_value[INDEX_COMMIT] = {31'd0, load_pending};
   assign read_value[INDEX_STATUS] = {25'd0, slices_ready, half_finished, stream_busy, copy_finished, load_pending};

@@ -48,7 +48,9 @@ package stats_pkg;
   localparam logic [15:0] REG_PD_DROP_COUNT = 16'h004C;
   localparam logic [15:0] REG_PD_COUNT = 16'h0050;
 
-  localparam logic [31:0] ENGINE_ID = 32'h5AF0_0001;
+  // ID and IDCODE without their revision field, which comes from tie cells
+  localparam logic [27:0] ENGINE_ID = 28'h5AF0_000;
+  localparam logic [3:0] REVISION = 4'h1;
 
   // Ring message fields
   localparam logic [1:0] RING_WRITE = 2'd0;
@@ -68,7 +70,7 @@ package stats_pkg;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h15AF_0001;
+  localparam logic [27:0] IDCODE = 28'h5AF_0001;
 
   // Memory test
   localparam int MACROS = 29;

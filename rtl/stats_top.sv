@@ -731,6 +731,17 @@ module stats_top (
     .ack_rdata     (ring_ack_rdata)
   );
 
+  // Revision of ID and IDCODE
+  // Each bit is a tie-high and tie-low pair, so that a metal-only change
+  // can give a new revision.
+  logic [3:0] revision;
+
+  revision_cells #(
+    .VALUE(stats_pkg::REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   reg_block u_reg_block (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -763,7 +774,8 @@ module stats_top (
     .copy_finished  (copy_finished),
     .stream_busy    (stream_busy),
     .half_finished  (half_finished),
-    .slices_ready   (&slice_ready)
+    .slices_ready   (&slice_ready),
+    .revision       (revision)
   );
 
   // Memory test
@@ -797,7 +809,8 @@ module stats_top (
     .bist_start_toggle(bist_start_toggle),
     .bist_running     (bist_running),
     .bist_done        (bist_done),
-    .bist_fail        (bist_fail)
+    .bist_fail        (bist_fail),
+    .revision         (revision)
   );
 
 endmodule
