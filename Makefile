@@ -39,7 +39,14 @@ slice-abstract: $(SLICE)/stats_slice.lef $(SLICE)/stats_slice_slow.lib $(SLICE)/
 SLICE_RTL := $(shell python3 flow/scripts/design_files.py designs/stats_slice.json)
 TOP_RTL := $(shell python3 flow/scripts/design_files.py designs/stats_top.json)
 
-$(SLICE)/1_synth.v: flow/stats_slice/config.mk designs/stats_slice.json $(SLICE_RTL)
+# Synthesis reads only the design's file list, which is rewritten when its
+# content changes, so that an edit of the bench's runs leaves it alone.
+$(SLICE)/design_files.txt: designs/stats_slice.json flow/scripts/design_files.py
+	mkdir -p $(SLICE)
+	python3 flow/scripts/design_files.py $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE)/1_synth.v: flow/stats_slice/config.mk $(SLICE)/design_files.txt $(SLICE_RTL)
 	mkdir -p $(SLICE)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/stats_slice/config.mk \
 		WORK_HOME=$(SLICE)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
@@ -57,8 +64,15 @@ $(SLICE)/2_2_pdn.odb: $(SLICE)/2_1_floorplan.odb flow/scripts/slice_pdn.tcl
 $(SLICE)/3_1_global.odb: $(SLICE)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/flow_checks.tcl $(wildcard flow/sdc/stats_slice_*.sdc)
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/global_place.tcl > $(SLICE)/3_1_global.log 2>&1
 
-$(SLICE)/3_2_place.odb: $(SLICE)/3_1_global.odb flow/scripts/place.tcl
-	$(SLICE_ENV) $(OPENROAD) flow/scripts/place.tcl > $(SLICE)/3_2_place.log 2>&1
+# Spare groups of the cells that each netlist uses most, about 1% of its
+# cells (the plan, section Spare and revision cells)
+SLICE_SPARES = NAND2x1 NOR2x1 NOR2x1 INVx2 AOI22x1 OAI22x1 XNOR2x1 BUFx4
+SPARE_ENV = SPARE_SHARE=0.01 SPARE_REACH=24
+spare_list = $(subst $(eval) ,$(comma),$(foreach cell,$(1),$(cell)_ASAP7_75t_R) SDFHx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R)
+comma = ,
+
+$(SLICE)/3_2_place.odb: $(SLICE)/3_1_global.odb flow/scripts/place.tcl flow/scripts/spares.tcl
+	$(SLICE_ENV) $(SPARE_ENV) SPARE_CELLS=$(call spare_list,$(SLICE_SPARES)) $(OPENROAD) flow/scripts/place.tcl > $(SLICE)/3_2_place.log 2>&1
 
 $(SLICE)/reports/3_place_%.txt: $(SLICE)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_slice_%.sdc
 	mkdir -p $(SLICE)/reports
@@ -160,7 +174,8 @@ TOP_ENV = NETLIST=$(TOP)/1_synth.v RESULTS=$(TOP) LEVEL=stats_top \
 	MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib" \
 	BLOCK_LIBS="$(SLICE)/stats_slice_CORNER.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
-	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*" VIEW_WHEN_PIN=pix0_tvalid
+	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*" VIEW_WHEN_PIN=pix0_tvalid \
+	REVISION_CELLS="u_revision.*"
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-report top-image
 top-synth: $(TOP)/1_synth.v
@@ -169,7 +184,12 @@ top-pdn: $(TOP)/2_2_pdn.odb
 top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_2_place.odb
 
-$(TOP)/1_synth.v: flow/stats_top/config.mk designs/stats_top.json $(TOP_RTL)
+$(TOP)/design_files.txt: designs/stats_top.json flow/scripts/design_files.py
+	mkdir -p $(TOP)
+	python3 flow/scripts/design_files.py $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/1_synth.v: flow/stats_top/config.mk $(TOP)/design_files.txt $(TOP_RTL)
 	mkdir -p $(TOP)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/stats_top/config.mk \
 		WORK_HOME=$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
@@ -190,8 +210,10 @@ $(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb flow/scripts/top_pdn.tcl
 $(TOP)/3_1_global.odb: $(TOP)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/flow_checks.tcl $(wildcard flow/sdc/stats_top_*.sdc)
 	$(TOP_ENV) $(OPENROAD) flow/scripts/global_place.tcl > $(TOP)/3_1_global.log 2>&1
 
-$(TOP)/3_2_place.odb: $(TOP)/3_1_global.odb flow/scripts/place.tcl
-	$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl > $(TOP)/3_2_place.log 2>&1
+TOP_SPARES = NAND2x1 NAND2x1 NOR2x1 INVx2 INVx2 AOI22x1 OAI22x1 XNOR2x1 BUFx4
+
+$(TOP)/3_2_place.odb: $(TOP)/3_1_global.odb flow/scripts/place.tcl flow/scripts/spares.tcl
+	$(TOP_ENV) $(SPARE_ENV) SPARE_CELLS=$(call spare_list,$(TOP_SPARES)) $(OPENROAD) flow/scripts/place.tcl > $(TOP)/3_2_place.log 2>&1
 
 $(TOP)/reports/3_place_%.txt: $(TOP)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_top_%.sdc
 	mkdir -p $(TOP)/reports

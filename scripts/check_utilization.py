@@ -1,4 +1,4 @@
-"""Utilization of a level's core from its database: standard cells, taps and macros over the core area.
+"""Utilization of a level's core from its database: standard cells, taps and macros over the core area, spare cells beside it.
 
 Run inside OpenROAD's Python: openroad -python -no_init check_utilization.py ...
 """
@@ -44,6 +44,8 @@ if block is None:
 dbu = block.getDbUnitsPerMicron()
 
 areas = {"standard cells": 0.0, "taps": 0.0, "macros": 0.0}
+spare_area = 0.0
+spare_count = 0
 left_out = 0
 unplaced = 0
 for inst in block.getInsts():
@@ -55,7 +57,10 @@ for inst in block.getInsts():
     if not inst.isPlaced():
         unplaced += 1
     area = master.getWidth() * master.getHeight() / dbu / dbu
-    if master.isBlock():
+    if inst.getName().startswith("spare_"):
+        spare_area += area
+        spare_count += 1
+    elif master.isBlock():
         areas["macros"] += area
     elif name.startswith("TAPCELL"):
         areas["taps"] += area
@@ -73,7 +78,9 @@ for item, area in areas.items():
     lines.append(f"{item:<16}{area:>11,.1f}{100.0 * area / core_area:>8.1f}%")
 lines.append(f"{'core':<16}{core_area:>11,.1f}   {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
 lines.append("")
-lines.append(f"Fill and decap ({left_out} cells) are left out.")
+lines.append(f"{'spare cells':<16}{spare_area:>11,.1f}{100.0 * spare_area / core_area:>8.1f}%   {spare_count} cells, not counted")
+lines.append("")
+lines.append(f"Fill and decap ({left_out} cells) and the spare cells are left out.")
 
 if core_area <= 0:
     finish(f"FAIL {args.level}: the core has no area")

@@ -24,9 +24,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # One tie cell for each tied pin, so that no tie drives a long net (one
 # cell held every asynchronous set of the slice at 10 ns of slew). This
 # comes before remove_buffers, as in the stock flow.
+# Revision cells are left as they are, each driving its one bit, and no
+# repair may touch them or their nets.
 set ties {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[info exists ::env(REVISION_CELLS)] && [string match $::env(REVISION_CELLS) [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    continue
+  }
   if {[string match TIE* [$master getName]]} {
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] eq "OUTPUT"} {

@@ -1,5 +1,5 @@
 # Boxes of a stage database for the layout picture: die, core, macros, cells
-# by their top module, and pins
+# by their top module, spare cells and pins
 
 read_db $::env(RESULTS)/$::env(STAGE).odb
 set block [ord::get_db_block]
@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box_line $out macro [$master getName] [$inst getBBox] $dbu
+  } elseif {[regexp {^spare_([0-9]+)_} [$inst getName] -> spare_group]} {
+    box_line $out spare $spare_group [$inst getBBox] $dbu
   } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
     set group [lindex [split [$inst getName] .] 0]
     if {![string match u_* $group]} {

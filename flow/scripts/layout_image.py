@@ -27,12 +27,22 @@ def layer_of(name):
     return layers[name]
 
 
+spare_groups = {}
 with open(args.boxes) as handle:
     for line in handle:
         kind, group, x0, y0, x1, y1 = line.rstrip("\n").split("\t")
         box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+        if kind == "spare":
+            spare_groups[group] = spare_groups.get(group, db.DBox()) + box
+            continue
         name = {"cell": "cell " + group, "pin": "pins"}.get(kind, kind)
         top.shapes(layer_of(name)).insert(box)
+
+# A spare group is a few um of one row, too small to see at this scale,
+# so it is drawn as a black square around its cells.
+for box in spare_groups.values():
+    centre = box.center()
+    top.shapes(layer_of("spares")).insert(db.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -50,6 +60,10 @@ for name, layer in layers.items():
     elif name == "macro":
         props.frame_color = 0x404040
         props.fill_color = 0xa0a0a0
+        props.dither_pattern = 0
+    elif name == "spares":
+        props.frame_color = 0x000000
+        props.fill_color = 0x000000
         props.dither_pattern = 0
     elif name == "pins":
         props.frame_color = 0xff0000

@@ -22,7 +22,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
+# Spares after repair, so that no repair uses them
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
+
+# Spares and revision cells stay where they are from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] || \
+      ([info exists ::env(REVISION_CELLS)] && [string match $::env(REVISION_CELLS) [$inst getName]])} {
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

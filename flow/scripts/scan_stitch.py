@@ -156,6 +156,9 @@ def main():
         plain = re.match(r"DFF[HL]Q", master)
         if not (scan or reset or plain):
             continue
+        if name.startswith("spare_"):
+            off_chain.append({"instance": name, "reason": "spare cell"})
+            continue
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.skip):
             off_chain.append({"instance": name, "reason": "skipped by name"})
             continue

@@ -1,0 +1,173 @@
+# Spare cell groups and revision cells, sourced by place.tcl ahead of
+# legalization
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spare_masters {}
+foreach name [split $::env(SPARE_CELLS) ,] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "spares: no master $name"
+  }
+  lappend spare_masters $master
+}
+
+# Standard cells with a function, by centre
+set cell_x {}
+set cell_y {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight])}]
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set cell_count [llength $cell_x]
+
+# A regular grid over the core at a pitch that gives the wanted share.
+# Points over macros are dropped, and each remaining point moves to the
+# nearest standard cell, so that every group lands among the rows.
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * double([$core dy]) - $macro_area}]
+set groups_wanted [expr {max(1, round($cell_count * $::env(SPARE_SHARE) / [llength $spare_masters]))}]
+set pitch [expr {sqrt($free_area / $groups_wanted)}]
+set columns [expr {max(1, round([$core dx] / $pitch))}]
+set rows [expr {max(1, round([$core dy] / $pitch))}]
+set step_x [expr {[$core dx] / double($columns)}]
+set step_y [expr {[$core dy] / double($rows)}]
+set anchors {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
+    set y [expr {[$core yMin] + ($row + 0.5) * $step_y}]
+    set best_distance inf
+    foreach cx $cell_x cy $cell_y {
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $cx $cy]
+      }
+    }
+    if {$best_distance <= ($step_x + $step_y) / 2} {
+      lappend anchors $best
+    }
+  }
+}
+puts "spares: grid of $columns x $rows at [format %.1f [expr {$step_x / $dbu}]] x [format %.1f [expr {$step_y / $dbu}]] um, [llength $anchors] points among the rows"
+
+# Cells that the grid leaves too far out get a group of their own, at the
+# farthest cell first. The target stays below the 30 um limit to leave
+# room for legalization.
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+while 1 {
+  set worst_distance 0
+  foreach cx $cell_x cy $cell_y {
+    set nearest inf
+    foreach anchor $anchors {
+      lassign $anchor ax ay
+      set distance [expr {abs($cx - $ax) + abs($cy - $ay)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst_distance} {
+      set worst_distance $nearest
+      set worst [list $cx $cy]
+    }
+  }
+  if {$worst_distance <= $reach} {
+    break
+  }
+  lappend anchors $worst
+}
+puts "spares: [llength $anchors] groups, farthest cell [format %.1f [expr {$worst_distance / double($dbu)}]] um from its group's anchor"
+
+# Each group is one row of cells from its anchor, with its own tie-low
+# cell holding every input, the flop's clock and data among them
+set tie_master {}
+foreach master $spare_masters {
+  if {[string match TIELO* [$master getName]]} {
+    set tie_master $master
+  }
+}
+if {$tie_master eq {}} {
+  error "spares: no tie-low cell in the group"
+}
+# Supplies by hand, since global_connect skips a cell that no tool may touch
+set supplies {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && ![dict exists $supplies [$net getSigType]]} {
+    dict set supplies [$net getSigType] $net
+  }
+}
+if {[dict size $supplies] != 2} {
+  error "spares: no power and ground nets"
+}
+
+set group 0
+foreach anchor $anchors {
+  lassign $anchor ax ay
+  set x [expr {$ax - 2 * $dbu}]
+  set low [odb::dbNet_create $block spare_${group}_low]
+  set member 0
+  foreach master $spare_masters {
+    set inst [odb::dbInst_create $block $master spare_${group}_${member}]
+    $inst setLocation $x $ay
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [$master getWidth]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        [$inst findITerm [$mterm getName]] connect [dict get $supplies [$mterm getSigType]]
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$inst findITerm [$mterm getName]] connect $low
+      } elseif {$master eq $tie_master} {
+        [$inst findITerm [$mterm getName]] connect $low
+      }
+    }
+    $inst setDoNotTouch 1
+    incr member
+  }
+  $low setDoNotTouch 1
+  incr group
+}
+puts "spares: [expr {$group * [llength $spare_masters]}] cells in $group groups of [llength $spare_masters] for $cell_count placed cells"
+
+# Revision cells: the unused cell of each pair goes beside the one that
+# drives the bit, wherever global placement left that one.
+set revision_pairs 0
+if {[info exists ::env(REVISION_CELLS)]} {
+  foreach high [$block getInsts] {
+    if {![string match $::env(REVISION_CELLS) [$high getName]] || ![string match *u_high [$high getName]]} {
+      continue
+    }
+    set low [$block findInst [string range [$high getName] 0 end-6]u_low]
+    if {$low eq "NULL"} {
+      error "revision: no tie-low beside [$high getName]"
+    }
+    set driving $high
+    set spare $low
+    foreach iterm [$high getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        set driving $low
+        set spare $high
+      }
+    }
+    lassign [$driving getLocation] x y
+    $spare setLocation [expr {$x + [[$driving getMaster] getWidth]}] $y
+    $spare setPlacementStatus PLACED
+    incr revision_pairs
+  }
+  if {$revision_pairs == 0} {
+    error "revision: no cell matches $::env(REVISION_CELLS)"
+  }
+  puts "revision: $revision_pairs pairs"
+}
