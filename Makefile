@@ -312,7 +312,7 @@ check-floorplan-top: $(TOP)/3_1_global.odb
 
 # Each deliberately bad input must fail the check that it was written for,
 # and the unchanged database must pass.
-check-flow-cases: $(SLICE)/3_1_global.odb
+check-flow-cases: $(SLICE)/3_1_global.odb $(SLICE)/3_2_place.odb
 	mkdir -p $(CASES)
 	$(SLICE_ENV) CORNERS=slow STAGE=3_1_global $(OPENROAD) flow/scripts/flow_case.tcl > $(CASES)/clean.log 2>&1
 	for case in unmatched_port.sdc unconstrained_output.sdc overlapping_macro.tcl floating_supply.tcl; do \
@@ -335,6 +335,22 @@ check-flow-cases: $(SLICE)/3_1_global.odb
 		fi; \
 		echo "$$case: $$(head -1 $(CASES)/$$case)"; \
 	done
+	$(CHECK_SPARES) --level stats_slice --database $(SLICE)/3_2_place.odb --masters "$(call spare_list,$(SLICE_SPARES))" \
+		--report $(CASES)/spares_clean.txt > /dev/null || { cat $(CASES)/spares_clean.txt; exit 1; }
+	@echo "3_2_place.odb: $$(tail -n 1 $(CASES)/spares_clean.txt)"
+	for case in spare_hole spare_wired; do \
+		$(CHECK_PYTHON) -exit $(FLOW_CASES)/$$case.py $(SLICE)/3_2_place.odb $(CASES)/$$case.odb > $(CASES)/$$case.log 2>&1 || \
+			{ tail -n 3 $(CASES)/$$case.log; exit 1; }; \
+		if $(CHECK_SPARES) --level stats_slice --database $(CASES)/$$case.odb --masters "$(call spare_list,$(SLICE_SPARES))" \
+			--report $(CASES)/$$case.txt > /dev/null 2>&1; then \
+			echo "$$case.py: passed the spare check"; exit 1; \
+		fi; \
+		echo "$$case.py: $$(tail -n 1 $(CASES)/$$case.txt)"; \
+	done
+	grep -q 'farther than 30 um' $(CASES)/spare_hole.txt
+	grep -q 'spare outputs reach a load' $(CASES)/spare_wired.txt
+	grep -q 'spare inputs are not tied' $(CASES)/spare_wired.txt
+	grep -q 'spares are not FIXED or LOCKED' $(CASES)/spare_wired.txt
 
 # Constraints and taps of each level, on the placed slice and on the top's
 # placed database, or its netlist where the top is not placed

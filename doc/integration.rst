@@ -404,6 +404,61 @@ The bumps are ideal sources in this analysis, so the drop in the package and
 the bumps is outside the engine's 3%.
 
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells and the top carries revision cells, so that a
+fix after tapeout can be made in the metal layers alone. Signals route on M2
+and above, and V1 joins them to the cells' M1 pins, so such a change leaves
+the base layers (the cells with their M1) as they are and redoes V1 and
+the metal above it around the change.
+
+Spare cells stand in groups on a regular grid over the standard-cell area
+of each level, at about 1% of its cells. The slice's groups are part of its
+layout, so each of the four slice instances has its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells in a group
+   * - slice
+     - ``NAND2x1``, two ``NOR2x1``, ``INVx2``, ``AOI22x1``, ``OAI22x1``,
+       ``XNOR2x1``, ``BUFx4`` (RVT), ``SDFHx1`` (LVT), ``TIELOx1``
+   * - top
+     - two ``NAND2x1``, ``NOR2x1``, two ``INVx2``, ``AOI22x1``,
+       ``OAI22x1``, ``XNOR2x1``, ``BUFx4`` (RVT), ``SDFHx1`` (LVT),
+       ``TIELOx1``
+
+A spare is named ``spare_<group>_<member>``. Every input of a group,
+including the flop's clock, data, scan input and scan enable, is tied low
+by the group's own ``TIELOx1`` on the net ``spare_<group>_low``, and every
+output is open. Spares are fixed in place and marked so that no repair
+uses them, and they are on no scan chain or clock tree. From every standard
+cell, a complete group lies within 30 um, measured from the cell's centre
+to the farthest cell of the group along the axes. ``make check-spares``
+measures this on the routed database of each level, and ``make handoff``
+lists every spare with its cell and location.
+
+To use a spare gate, we take its inputs off the tie net and wire them and
+its output to the logic. The tie cell goes on holding the inputs that stay
+unused. A spare flop also needs a clock, which it takes from the nearest
+leaf of the tree. It then adds a sink to that leaf, so the change must be
+timed again for hold at the fast corner, as any metal change must be with
+its new parasitics. A spare flop is not on the chains, so it cannot be
+scanned.
+
+The revision in ``ID`` and ``IDCODE`` comes from four pairs of revision
+cells at the top, ``u_revision.gen_bit[n].u_high`` (``TIEHIx1``) and
+``u_revision.gen_bit[n].u_low`` (``TIELOx1``) for bit n, which abut in one
+row near the logic that reads the bit. One cell of each pair drives the bit
+and the other's output is open: in this release bit 0 comes from its
+tie-high cell and bits 1 to 3 from their tie-low cells, for revision 0x1.
+A new revision moves the bit's net from one cell's output pin to the
+other's, which changes V1 and the M2 stub over the pair. The value is a
+constant, so timing does not change, and LVS against the new netlist
+confirms it. Both cells of every pair are in the top's spare list.
+
 Hand-off views
 --------------
 
@@ -444,6 +499,10 @@ Hand-off views
    * - BIST sequence
      - top
      - SVF with expected TDO, replayed into the RTL and the routed netlists
+   * - spare cell list
+     - slice, top
+     - instance, cell, group and location of every spare, and the top's
+       revision cells
 
 
 Estimates and what was not run

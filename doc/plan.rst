@@ -559,6 +559,74 @@ engine, which are given to sign-off as the power sources, several points to
 each pad.
 
 
+Spare and revision cells
+------------------------
+
+Each level carries spare cells for fixes after tapeout that change metal
+only. A group holds the kit's cells that such fixes need most, weighted by
+what each synthesized netlist uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - slice
+     - top
+     - reason
+   * - ``NAND2x1``
+     - 1
+     - 2
+     - the top's netlist has 2,223 NAND2 against 875 NOR2
+   * - ``NOR2x1``
+     - 2
+     - 1
+     - the slice's has 1,648 NOR2 against 936 NAND2
+   * - ``INVx2``
+     - 1
+     - 2
+     - inverters are the top's most common cell (2,635), and a spare one
+       also turns a NAND into an AND
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+     - with one pair tied they also serve as AOI21 and OAI21, which both
+       netlists use often
+   * - ``XNOR2x1``
+     - 1
+     - 1
+     - the netlists use XNOR2 two to four times as often as XOR2
+   * - ``BUFx4``
+     - 1
+     - 1
+     - drives a 50 um net (about 9 fF by the platform's wire model) with a
+       short edge
+   * - ``SDFHx1`` (LVT)
+     - 1
+     - 1
+     - the flop that the chains use
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - holds the group's inputs low
+
+Logic cells are RVT, as most of each netlist is. Groups stand on a regular
+grid over the core, at a pitch that gives about 1% of the level's placed
+cells: a group of 10 or 11 cells for every thousand or so. Grid points over
+macros are dropped, and each of the others moves to the nearest standard
+cell. Wherever a cell is still more than 24 um from a group, a group goes
+at the farthest such cell, which leaves 6 um of the 30 um reach for
+legalization. Groups are added after placement repair and before
+legalization, then fixed and marked so that no later repair touches them.
+Their area is about 0.3% of the slice's core and is reported beside the
+utilization, which counts only the functional cells.
+
+The revision field of ``ID`` and ``IDCODE`` is four bits, each a tie-high
+and a tie-low cell side by side behind the ``revision_cells`` wrapper. The
+RTL changed for this after the freeze, so that the revision can change by
+metal only. Global placement puts the driving cell of each pair near its
+logic, and the flow then sets the other beside it and fixes both.
+
+
 Power
 -----
 

@@ -14,13 +14,16 @@ PLACED_STAGE = 3_2_place
 
 .PHONY: checks check-slvt check-slvt-slice check-slvt-top check-utilization check-chains
 .PHONY: check-chains-slice check-chains-top check-skew check-flat-timing check-idle-power check-views check-cases
+.PHONY: check-spares check-spares-slice check-spares-top hold-buffers hold-buffers-slice hold-buffers-top
 
-checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views check-scan-select
+checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views check-scan-select \
+	check-spares hold-buffers
 
 # Under make signoff the checks that read a database wait for both builds,
 # also with -j; alone they read what is there.
 CHECK_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),slice top)
 check-slvt-slice check-slvt-top check-utilization check-chains-slice check-chains-top: | $(CHECK_AFTER)
+check-spares-slice check-spares-top hold-buffers-slice hold-buffers-top: | $(CHECK_AFTER)
 
 # SLVT share
 check-slvt: check-slvt-slice check-slvt-top
@@ -74,6 +77,43 @@ check-scan-select:
 	mkdir -p $(CHECKS)
 	python3 scripts/prove_scan_select.py --report $(CHECKS)/scan_select.txt
 	python3 scripts/prove_scan_select.py --enable-free --report $(CHECKS)/scan_select_free.txt > /dev/null; test $$? -eq 1
+
+# Spare groups within reach of every standard cell. The group's masters
+# are those that placement inserts.
+SPARE_LIMIT = 30
+CHECK_SPARES = $(CHECK_PYTHON) flow/scripts/check_spares.py
+
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice:
+	$(CHECK_SPARES) --level stats_slice --database $(SLICE)/$(CHECK_STAGE).odb \
+		--masters "$(call spare_list,$(SLICE_SPARES))" --limit $(SPARE_LIMIT) --report $(CHECKS)/spares_stats_slice.txt
+
+check-spares-top:
+	$(CHECK_SPARES) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
+		--masters "$(call spare_list,$(TOP_SPARES))" --limit $(SPARE_LIMIT) --report $(CHECKS)/spares_stats_top.txt
+
+# Hold buffers by the endpoints that they serve, timed at the fast corner as
+# the repair saw them. The tree step's database tells its buffers from the
+# global route's, and a routed stage is timed on its extraction. On the tree
+# step's own database the count must match its log.
+HOLD_BUFFERS = $(CHECK_PYTHON) -threads $(THREADS) flow/scripts/hold_buffers.py
+hold_inputs = $(if $(filter 4_cts,$(CHECK_STAGE)),--log $(1)/4_cts.log,--tree-database $(1)/4_cts.odb \
+	$(if $(filter 6_final,$(CHECK_STAGE)),--spef $(1)/$(2)_fast.spef))
+
+# The top's tree and global-route stages repair hold with the slices' arcs
+# at 0.90 early, below the constraints' own 0.95.
+TOP_HOLD_DERATE = 0.90
+
+hold-buffers: hold-buffers-slice hold-buffers-top
+
+hold-buffers-slice:
+	$(SLICE_ENV) $(HOLD_BUFFERS) --level stats_slice --database $(SLICE)/$(CHECK_STAGE).odb \
+		$(call hold_inputs,$(SLICE),stats_slice) --report $(CHECKS)/hold_buffers_stats_slice.txt
+
+hold-buffers-top:
+	$(TOP_ENV) BLOCK_EARLY_DERATE=$(TOP_HOLD_DERATE) $(HOLD_BUFFERS) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
+		$(call hold_inputs,$(TOP),stats_top) --report $(CHECKS)/hold_buffers_stats_top.txt
 
 # Core skew across the hierarchy
 check-skew: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt

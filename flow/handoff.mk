@@ -18,10 +18,10 @@ SLICE_FINAL = $(addprefix $(SLICE)/,6_final.odb 6_final.gds scan_chains.json \
 TOP_FINAL = $(addprefix $(TOP)/,6_final.odb 6_final.gds scan_chains.json \
 	$(foreach corner,$(EXTRACTION_CORNERS),stats_top_$(corner).spef))
 
-SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/stats_slice,.gds .lef .v _pg.v _scan_chains.txt \
+SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/stats_slice,.gds .lef .v _pg.v _scan_chains.txt _spares.csv \
 	$(foreach corner,$(MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(EXTRACTION_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(SLICE_MODES),_$(mode).sdc))
-TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/stats_top,.gds .lef .v _pg.v _scan_chains.txt _bist.svf \
+TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/stats_top,.gds .lef .v _pg.v _scan_chains.txt _spares.csv _bist.svf \
 	$(foreach corner,$(MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(EXTRACTION_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(TOP_MODES),_$(mode).sdc))
 
@@ -166,6 +166,18 @@ $(HANDOFF_TOP)/stats_top_scan_chains.txt: $(HANDOFF_TOP)/final_files.txt $(HANDO
 		scripts/chain_definitions.py flow/sdc/stats_top_shift.sdc flow/sdc/stats_top_capture.sdc
 	python3 scripts/chain_definitions.py --chains $(TOP)/scan_chains.json --block-chains $(SLICE)/scan_chains.json \
 		--out $(basename $@)
+
+# Spare cells of each level. The top's list holds its own spares alone,
+# and says so in its header, then its revision cells.
+HANDOFF_PYTHON = openroad -python -no_init
+
+$(HANDOFF_SLICE)/stats_slice_spares.csv: $(HANDOFF_SLICE)/final_files.txt flow/scripts/spare_list.py
+	$(HANDOFF_PYTHON) flow/scripts/spare_list.py --level stats_slice --database $(SLICE)/6_final.odb --out $@
+
+$(HANDOFF_TOP)/stats_top_spares.csv: $(HANDOFF_TOP)/final_files.txt flow/scripts/spare_list.py
+	$(HANDOFF_PYTHON) flow/scripts/spare_list.py --level stats_top --database $(TOP)/6_final.odb --out $@ \
+		--revision "u_revision.*" \
+		--note "Spares inside the four stats_slice instances are in stats_slice_spares.csv, in the slice's own coordinates. The revision cells of ID and IDCODE follow the spares, as group revision."
 
 # The BIST sequence through the TAP, checked on the RTL here and on the
 # routed netlists by make netlist-tests

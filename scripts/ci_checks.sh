@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The checks that CI runs at every landing (make ci): the testbench and its
-# mutants, the slice through global placement with the flow's own checks,
+# mutants, the slice through detailed placement with the flow's own checks,
 # the floorplan and scan targets, and the early sign-off of both levels
 set -euo pipefail
 
@@ -17,8 +17,8 @@ echo "ci: top synthesis"
 make top-synth > build/ci/top_synth.log 2>&1 &
 top_synth=$!
 
-echo "ci: slice through global placement"
-make slice-global
+echo "ci: slice through detailed placement and its spare cells"
+make slice-place
 
 if ! wait "$top_synth"; then
   tail -n 20 build/ci/top_synth.log
