@@ -27,11 +27,86 @@ source [file join [file dirname [info script]] spares.tcl]
 
 detailed_placement
 
+# Revision cells: the unused cell of each pair goes beside the one that
+# drives the bit, on a side that no fixed cell takes, and the pair is fixed
+# before its new neighbours are legalized again.
+set block [ord::get_db_block]
+if {[info exists ::env(REVISION_CELLS)]} {
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend fixed_boxes [$inst getBBox]
+    }
+  }
+  set pairs {}
+  foreach high [$block getInsts] {
+    if {![string match $::env(REVISION_CELLS) [$high getName]] || ![string match *u_high [$high getName]]} {
+      continue
+    }
+    set low [$block findInst [string range [$high getName] 0 end-6]u_low]
+    set drivers {}
+    foreach cell [list $high $low] {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend drivers $cell
+        }
+      }
+    }
+    if {$low eq "NULL" || [llength $drivers] != 1} {
+      error "revision: [$high getName] has no tie-low beside it or not exactly one loaded output"
+    }
+    set driving [lindex $drivers 0]
+    lappend pairs [list $driving [expr {$driving eq $high ? $low : $high}]]
+    lappend fixed_boxes [$driving getBBox]
+    $driving setPlacementStatus FIRM
+  }
+  set core [$block getCoreArea]
+  foreach pair $pairs {
+    lassign $pair driving spare
+    set box [$driving getBBox]
+    set width [[$spare getMaster] getWidth]
+    set seated 0
+    foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+      set blocked [expr {$x < [$core xMin] || $x + $width > [$core xMax]}]
+      foreach fixed $fixed_boxes {
+        if {$x < [$fixed xMax] && $x + $width > [$fixed xMin] && [$box yMin] < [$fixed yMax] && [$box yMax] > [$fixed yMin]} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        $spare setOrient [$driving getOrient]
+        $spare setLocation $x [$box yMin]
+        set seated 1
+        break
+      }
+    }
+    if {!$seated} {
+      error "revision: no free side beside [$driving getName]"
+    }
+    $spare setPlacementStatus FIRM
+    lappend fixed_boxes [$spare getBBox]
+  }
+  if {[llength $pairs] == 0} {
+    error "revision: no cell matches $::env(REVISION_CELLS)"
+  }
+  detailed_placement
+  puts "revision: [llength $pairs] pairs"
+}
+
 # Spares and revision cells stay where they are from here on
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] || \
-      ([info exists ::env(REVISION_CELLS)] && [string match $::env(REVISION_CELLS) [$inst getName]])} {
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
+  }
+  if {[info exists ::env(REVISION_CELLS)] && [string match $::env(REVISION_CELLS) [$inst getName]] && \
+      [string match *u_high [$inst getName]]} {
+    set low [$block findInst [string range [$inst getName] 0 end-6]u_low]
+    lassign [$inst getLocation] high_x high_y
+    lassign [$low getLocation] low_x low_y
+    if {$high_y != $low_y || abs($high_x - $low_x) > [[$inst getMaster] getWidth] + [[$low getMaster] getWidth]} {
+      error "revision: [$inst getName] at $high_x $high_y and its tie-low at $low_x $low_y were legalized apart"
+    }
   }
 }
 optimize_mirroring

@@ -140,34 +140,3 @@ foreach anchor $anchors {
   incr group
 }
 puts "spares: [expr {$group * [llength $spare_masters]}] cells in $group groups of [llength $spare_masters] for $cell_count placed cells"
-
-# Revision cells: the unused cell of each pair goes beside the one that
-# drives the bit, wherever global placement left that one.
-set revision_pairs 0
-if {[info exists ::env(REVISION_CELLS)]} {
-  foreach high [$block getInsts] {
-    if {![string match $::env(REVISION_CELLS) [$high getName]] || ![string match *u_high [$high getName]]} {
-      continue
-    }
-    set low [$block findInst [string range [$high getName] 0 end-6]u_low]
-    if {$low eq "NULL"} {
-      error "revision: no tie-low beside [$high getName]"
-    }
-    set driving $high
-    set spare $low
-    foreach iterm [$high getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        set driving $low
-        set spare $high
-      }
-    }
-    lassign [$driving getLocation] x y
-    $spare setLocation [expr {$x + [[$driving getMaster] getWidth]}] $y
-    $spare setPlacementStatus PLACED
-    incr revision_pairs
-  }
-  if {$revision_pairs == 0} {
-    error "revision: no cell matches $::env(REVISION_CELLS)"
-  }
-  puts "revision: $revision_pairs pairs"
-}
