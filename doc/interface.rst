@@ -424,8 +424,9 @@ One access may be outstanding. The node answers a request that arrives while
 another is outstanding with status busy, and does not perform it. While
 ``rst_n`` is asserted, a request is answered with status reset and not
 performed. If ``rst_n`` is asserted while an access is outstanding, that
-access is answered with status reset, and a write may or may not have taken
-effect. In all of these the node goes on forwarding other messages.
+access is answered with status reset and is never performed after the
+reset ends, so a register that it would have written holds its reset value.
+In all of these the node goes on forwarding other messages.
 
 Forwarding latency is two ring cycles while the node is idle, and at most
 three while it sends a response. An access takes at most 12 ring cycles from
