@@ -439,8 +439,9 @@ def place_inside(inst, point):
 
 
 def remove_dead_ties():
+    # Revision and spare cells are marked dont_touch and stay, used or not.
     for inst in list(block.getInsts()):
-        if master_name(inst).startswith("TIE"):
+        if master_name(inst).startswith("TIE") and not inst.isDoNotTouch():
             output = next(t for t in inst.getITerms() if t.isOutputSignal())
             net = output.getNet()
             if net is None or (net.getITermCount() == 1 and net.getBTermCount() == 0):
