@@ -14,7 +14,7 @@ SESSION_SECONDS = 1200
 
 RESULT = re.compile(
     r"^flat (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) "
-    r"setup_slack (\S+) hold_slack (\S+) unconstrained (\d+) partial (\d+) clocks (\S+) widest (\d+)$", re.M)
+    r"setup_slack (\S+) hold_slack (\S+) unconstrained (\d+) spares (\d+) partial (\d+) clocks (\S+) widest (\d+)$", re.M)
 
 
 def session(mode, corner, args, work):
@@ -86,7 +86,7 @@ def main():
     lines.append(f"Parasitics: slice {kinds['stats_slice']}, top {kinds['stats_top']}.")
     lines.append("")
     lines.append(f"{'mode':<9}{'corner':<7}{'setup WNS':>10}{'setup TNS':>11}{'hold WNS':>10}{'hold TNS':>10}"
-                 f"{'worst setup':>13}{'worst hold':>12}{'unconstr.':>11}{'partial':>9}  clocks")
+                 f"{'worst setup':>13}{'worst hold':>12}{'unconstr.':>11}{'spares':>8}{'partial':>9}  clocks")
     failed = []
     broken = []
     clocks = set()
@@ -95,15 +95,18 @@ def main():
             lines.append(f"{mode:<9}{corner:<7}  cannot run: {error}")
             broken.append(f"{mode}/{corner}")
             continue
-        _, _, setup_wns, setup_tns, hold_wns, hold_tns, setup_slack, hold_slack, unconstrained, partial, clock, _ = figures
+        _, _, setup_wns, setup_tns, hold_wns, hold_tns, setup_slack, hold_slack, unconstrained, spares, partial, clock, _ = \
+            figures
         clocks.add(clock)
         lines.append(f"{mode:<9}{corner:<7}{float(setup_wns):>10.1f}{float(setup_tns):>11.1f}{float(hold_wns):>10.1f}"
-                     f"{float(hold_tns):>10.1f}{float(setup_slack):>13.1f}{float(hold_slack):>12.1f}{int(unconstrained):>11}"
+                     f"{float(hold_tns):>10.1f}{float(setup_slack):>13.1f}{float(hold_slack):>12.1f}{int(unconstrained):>11}{int(spares):>8}"
                      f"{int(partial):>9}  {clock}")
         if float(setup_slack) < 0 or float(hold_slack) < 0 or int(unconstrained) > 0 or int(partial) > 0:
             failed.append(f"{mode}/{corner}")
     lines.append("")
-    lines.append("Times in ps. Partial counts the drivers whose nets the SPEF covers only in part. Worst paths, "
+    lines.append("Times in ps. Spares counts the spare flops' pins that check_setup finds without a clock, since "
+                 "their clock is tied low; they are not counted as unconstrained. Partial counts the drivers whose "
+                 "nets the SPEF covers only in part. Worst paths, "
                  f"unconstrained endpoints and those drivers are in MODE_CORNER.max, .min, .unconstrained and "
                  f".parasitics under {work}.")
 

@@ -43,10 +43,16 @@ foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA || 
 # unknown, and is not counted.
 check_setup -verbose -unconstrained_endpoints -no_clock > $report.setup
 set file [open $report.setup r]
+# Spare flops have their clock tied low and are counted apart.
 set unconstrained {}
+set spare_pins {}
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> pin] && $pin ni $held} {
-    lappend unconstrained $pin
+    if {[regexp {(^|/)spare_[0-9]+_[0-9]+/[A-Z]+$} $pin]} {
+      lappend spare_pins $pin
+    } else {
+      lappend unconstrained $pin
+    }
   }
 }
 close $file
@@ -86,5 +92,5 @@ set hold_tns [expr {[sta::total_negative_slack_cmd min] * $ps}]
 set worst_setup [expr {[sta::worst_slack_cmd max] * $ps}]
 set worst_hold [expr {[sta::worst_slack_cmd min] * $ps}]
 
-puts [format "flat %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f setup_slack %.1f hold_slack %.1f unconstrained %d partial %d clocks %s widest %d" \
-  $mode $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $worst_setup $worst_hold [llength $unconstrained] $partial $clocks $largest]
+puts [format "flat %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f setup_slack %.1f hold_slack %.1f unconstrained %d spares %d partial %d clocks %s widest %d" \
+  $mode $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $worst_setup $worst_hold [llength $unconstrained] [llength $spare_pins] $partial $clocks $largest]

@@ -71,12 +71,60 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# Stray sinks: a register that the tree builder hung on a leaf more than
+# 30 um away goes to the nearest leaf of the same tree, where that is 10 um
+# nearer. One phase-detect flop of the top sat 130 um from its leaf and saw
+# 90 ps of clock slew at TT.
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves $tree [list $net {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+}
+set strays 0
+dict for {tree nets} $leaves {
+  foreach leaf $nets {
+    lassign $leaf net leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= 30 * $dbu} {
+        continue
+      }
+      set best $net
+      set best_distance [expr {$distance - 10 * $dbu}]
+      foreach other $nets {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr strays
+      }
+    }
+  }
+}
+puts "cts: $strays stray sinks moved to a nearer leaf of their tree"
+
 # Tree buffers go to the centre of their sinks where they ended up more
 # than 20 um from it. One leaf buffer of the top sat 70 um from its seven
 # flops, which saw 86 ps of clock slew at TT. At the top only leaf buffers
 # move, since the first buffer below a clock gate, moved away from the
 # gate, left the gate's output on a long wire (134 ps and 244 ps of slew).
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
