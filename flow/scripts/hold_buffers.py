@@ -152,6 +152,9 @@ def json_reports(commands):
     found = {}
     for part in text.split("@report ")[1:]:
         key, _, body = part.partition("\n")
+        # Clocks of no common period (clk, ring_clk, tck at the top) are
+        # warned about at the first report; that warning alone is dropped.
+        body = "\n".join(line for line in body.splitlines() if not line.startswith("[WARNING STA-1010]"))
         try:
             found[key] = json.loads(body)["checks"]
         except (json.JSONDecodeError, KeyError):
