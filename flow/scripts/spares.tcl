@@ -12,28 +12,56 @@ foreach name [split $::env(SPARE_CELLS) ,] {
   lappend spare_masters $master
 }
 
-# Standard cells with a function, by centre
-set cell_x {}
-set cell_y {}
+# Standard cells with a function are counted, and the standard-cell area
+# is sampled every 2 um along every eighth row outside the macros. Repair
+# and the clock tree later put cells where placement left the rows empty
+# (port buffers and clock spines on the top's south edge), so the groups
+# cover the rows, not only the cells placed so far.
+set cell_count 0
 set macro_area 0.0
+set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight])}]
-    continue
+    lappend macro_boxes [$inst getBBox]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr cell_count
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  lappend cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set cell_count [llength $cell_x]
+foreach blockage [$block getBlockages] {
+  lappend macro_boxes [$blockage getBBox]
+}
+set cell_x {}
+set cell_y {}
+set row_index 0
+foreach row [$block getRows] {
+  if {[incr row_index] % 8} {
+    continue
+  }
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $dbu}]} {$x < [$box xMax] - $dbu} {incr x [expr {2 * $dbu}]} {
+    set inside 0
+    foreach macro $macro_boxes {
+      if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend cell_x $x
+      lappend cell_y $y
+    }
+  }
+}
+if {![llength $cell_x]} {
+  error "spares: no free row area"
+}
 
 # A regular grid over the core at a pitch that gives the wanted share.
 # Points over macros are dropped, and each remaining point moves to the
-# nearest standard cell, so that every group lands among the rows.
+# nearest sample of the rows.
 set core [$block getCoreArea]
 set free_area [expr {[$core dx] * double([$core dy]) - $macro_area}]
 set groups_wanted [expr {max(1, round($cell_count * $::env(SPARE_SHARE) / [llength $spare_masters]))}]
@@ -62,9 +90,9 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 puts "spares: grid of $columns x $rows at [format %.1f [expr {$step_x / $dbu}]] x [format %.1f [expr {$step_y / $dbu}]] um, [llength $anchors] points among the rows"
 
-# Cells that the grid leaves too far out get a group of their own, at the
-# farthest cell first. The target stays below the 30 um limit to leave
-# room for legalization.
+# Row samples that the grid leaves too far out get a group of their own,
+# the farthest first. The target stays below the 30 um limit to leave room
+# for the sampling step, the group's own length and legalization.
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
 while 1 {
   set worst_distance 0
@@ -87,7 +115,7 @@ while 1 {
   }
   lappend anchors $worst
 }
-puts "spares: [llength $anchors] groups, farthest cell [format %.1f [expr {$worst_distance / double($dbu)}]] um from its group's anchor"
+puts "spares: [llength $anchors] groups, farthest row sample [format %.1f [expr {$worst_distance / double($dbu)}]] um from its group's anchor"
 
 # Each group is one row of cells from its anchor, with its own tie-low
 # cell holding every input, the flop's clock and data among them
