@@ -57,8 +57,10 @@ does not exist yet says so.
        ``shift`` and ``capture`` hold the resets at 1. ``test_mode``,
        ``scan_en``, ``scan_in`` and ``rst_n`` are not registered at the slice
        inputs.
-     - not yet covered: the scan flush simulation of the routed netlist comes
-       with chain stitching; sign-off timing in ``shift`` and ``capture``
+     - scan flush through every chain of both routed netlists
+       (``make netlist-tests``) and sign-off timing in ``shift`` and
+       ``capture``, both in every ``make signoff``; passed in the release
+       1.0 build (run record of the seventh pass, section The release run)
    * - 5
      - high
      - The root clock gate opened too late, so every frame after blanking lost
@@ -84,14 +86,18 @@ does not exist yet says so.
        estimate in all.
      - Run-time copies of the fakeram views without internal power. IR split
        0.4% slice and 2.0% top. Bumps as several source points a pad.
-     - not yet covered: sign-off power and IR at both levels
+     - sign-off ``power`` and ``ir`` at both levels, on the memories'
+       views without internal power (``make memory-views``); passed in the
+       release 1.0 build (slice ``--release``, top ``--record``)
    * - 8
      - medium
      - Power and IR were averaged over the whole workload run, including
        blanking and readout.
      - FIGURE lines bound a peak window, and sign-off's ``[power]`` reads it
        alone.
-     - ``workload`` prints the window; sign-off power reads it (not yet run)
+     - ``workload`` prints the window, and sign-off ``power`` reads it at
+       both levels in every sign-off run, the release 1.0 build's among
+       them
    * - 9
      - medium
      - Zone crossings were strobed at sample time while the filter energy

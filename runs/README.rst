@@ -14,7 +14,9 @@ lanes (the review of the first synthesis) and the slices' scan chains joined
 in the RTL (the equivalence and RTL reports). The runs of
 `route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
 `route_fifth <route_fifth.rst>`_, `views_sixth <views_sixth.rst>`_ and
-`views_seventh <views_seventh.rst>`_ used that RTL.
+`views_seventh <views_seventh.rst>`_ used that RTL. The runs of
+`spares_eighth <spares_eighth.rst>`_ used the RTL of commit fa5f7b9, which
+adds the revision cells of ``ID`` and ``IDCODE`` for metal-only changes.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +300,12 @@ in the RTL (the equivalence and RTL reports). The runs of
      - 0
      - 0
      - slice 14,734 um2 die, top 4,485 um2 of cells
+   * - `spares_eighth <spares_eighth.rst>`_, development build
+     - both
+     - spare cells at both levels, revision cells at the top, stray clock sinks moved to a nearer leaf; slice SIGNOFF PASS (29 checks); top every sign-off check but the record (figures moved with the spares), then ``--record``; flat skew 87.9 ps; the top's spare check fails (42.4 um), fixed in ee96878, not built
+     - slice +22.4, top +14.3
+     - 0
+     - slice +9.1, top +13.8 (FF); flat +9.1
+     - 0
+     - 0
+     - slice 14,734 um2 die, 280 spares; top 4,577 um2 of cells, 528 spares
