@@ -147,8 +147,9 @@ if args.tree_database:
 
 def json_reports(commands):
     """Run report commands, each after a marker, and return the parsed checks for each."""
-    text = tcl("utl::teeStringBegin\n" + "\n".join(f"puts {quoted('@report ' + key)}\n{command}" for key, command in commands)
-               + "\nutl::teeStringEnd")
+    text = tcl("utl::redirectStringBegin\n"
+               + "\n".join(f"utl::report {quoted('@report ' + key)}\n{command}" for key, command in commands)
+               + "\nutl::redirectStringEnd")
     found = {}
     for part in text.split("@report ")[1:]:
         key, _, body = part.partition("\n")
