@@ -15,7 +15,7 @@ in the RTL (the equivalence and RTL reports). The runs of
 `route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
 `route_fifth <route_fifth.rst>`_, `views_sixth <views_sixth.rst>`_ and
 `views_seventh <views_seventh.rst>`_ used that RTL. The runs of
-`spares_eighth <spares_eighth.rst>`_ used the RTL of commit fa5f7b9, which
+`spares_eighth <spares_eighth.rst>`_ used the RTL of commit e5aaaab, which
 adds the revision cells of ``ID`` and ``IDCODE`` for metal-only changes.
 
 .. list-table::
