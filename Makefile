@@ -67,7 +67,7 @@ $(SLICE)/3_1_global.odb: $(SLICE)/2_2_pdn.odb flow/scripts/global_place.tcl flow
 # Spare groups of the cells that each netlist uses most, about 1% of its
 # cells (the plan, section Spare and revision cells)
 SLICE_SPARES = NAND2x1 NOR2x1 NOR2x1 INVx2 AOI22x1 OAI22x1 XNOR2x1 BUFx4
-SPARE_ENV = SPARE_SHARE=0.01 SPARE_REACH=23
+SPARE_ENV = SPARE_SHARE=0.01 SPARE_REACH=25
 spare_list = $(subst $(eval) ,$(comma),$(foreach cell,$(1),$(cell)_ASAP7_75t_R) SDFHx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R)
 comma = ,
 

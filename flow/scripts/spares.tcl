@@ -13,7 +13,8 @@ foreach name [split $::env(SPARE_CELLS) ,] {
 }
 
 # Standard cells with a function are counted, and the standard-cell area
-# is sampled every 2 um along every eighth row outside the macros. Repair
+# is sampled every 2 um along the rows of every eighth row position,
+# outside the macros. Repair
 # and the clock tree later put cells where placement left the rows empty
 # (port buffers and clock spines on the top's south edge), so the groups
 # cover the rows, not only the cells placed so far.
@@ -32,16 +33,28 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   lappend macro_boxes [$blockage getBBox]
 }
+# Rows cut around macros are separate rows that share a y, so every
+# eighth distinct y is taken with all of its rows.
+set row_ys {}
+foreach row [$block getRows] {
+  lappend row_ys [[$row getBBox] yMin]
+}
+set row_ys [lsort -integer -unique $row_ys]
+set sampled_ys {}
+for {set index 0} {$index < [llength $row_ys]} {incr index 8} {
+  dict set sampled_ys [lindex $row_ys $index] 1
+}
 set cell_x {}
 set cell_y {}
-set row_index 0
 foreach row [$block getRows] {
-  if {[incr row_index] % 8} {
+  set box [$row getBBox]
+  if {![dict exists $sampled_ys [$box yMin]]} {
     continue
   }
-  set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  for {set x [expr {[$box xMin] + $dbu}]} {$x < [$box xMax] - $dbu} {incr x [expr {2 * $dbu}]} {
+  # A row cut short between macros still gets a sample at its middle.
+  set edge [expr {min($dbu, [$box dx] / 2)}]
+  for {set x [expr {[$box xMin] + $edge}]} {$x <= [$box xMax] - $edge} {incr x [expr {2 * $dbu}]} {
     set inside 0
     foreach macro $macro_boxes {
       if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
@@ -92,7 +105,15 @@ puts "spares: grid of $columns x $rows at [format %.1f [expr {$step_x / $dbu}]] 
 
 # Row samples that the grid leaves too far out get a group of their own,
 # the farthest first. The target stays below the 30 um limit to leave room
-# for the sampling step, the group's own length and legalization.
+# for the sampling step (2 um along a row, eight rows across) and
+# legalization.
+# A group is one row of cells centred on its anchor, and the check
+# measures to its farthest member, so half the group's length counts too.
+set group_width 0
+foreach master $spare_masters {
+  incr group_width [$master getWidth]
+}
+set half_group [expr {$group_width / 2}]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
 while 1 {
   set worst_distance 0
@@ -100,7 +121,7 @@ while 1 {
     set nearest inf
     foreach anchor $anchors {
       lassign $anchor ax ay
-      set distance [expr {abs($cx - $ax) + abs($cy - $ay)}]
+      set distance [expr {abs($cx - $ax) + $half_group + abs($cy - $ay)}]
       if {$distance < $nearest} {
         set nearest $distance
       }
@@ -115,7 +136,7 @@ while 1 {
   }
   lappend anchors $worst
 }
-puts "spares: [llength $anchors] groups, farthest row sample [format %.1f [expr {$worst_distance / double($dbu)}]] um from its group's anchor"
+puts "spares: [llength $anchors] groups of [format %.1f [expr {$group_width / double($dbu)}]] um, farthest row sample [format %.1f [expr {$worst_distance / double($dbu)}]] um from a group's far end"
 
 # Each group is one row of cells from its anchor, with its own tie-low
 # cell holding every input, the flop's clock and data among them
@@ -142,7 +163,7 @@ if {[dict size $supplies] != 2} {
 set group 0
 foreach anchor $anchors {
   lassign $anchor ax ay
-  set x [expr {$ax - 2 * $dbu}]
+  set x [expr {$ax - $half_group}]
   set low [odb::dbNet_create $block spare_${group}_low]
   set member 0
   foreach master $spare_masters {
