@@ -612,15 +612,18 @@ what each synthesized netlist uses.
 Logic cells are RVT, as most of each netlist is. Groups stand on a regular
 grid over the core, at a pitch that gives about 1% of the level's placed
 cells: a group of 10 or 11 cells for every thousand or so. The grid covers
-the rows outside the macros, sampled every 2 um along every eighth row,
-and not only the cells placed so far, since repair and the clock tree
-later put buffers where placement left the rows empty. Grid points over
-macros are dropped, and each of the others moves to the nearest sample.
-Wherever a sample is still more than 23 um from a group, a group goes at
-the farthest such sample, which leaves 7 um of the 30 um reach for the
-sampling step, the group's own length and legalization. The top's
-standard cells lie in a strip about 65 um high, where that reach takes
-about 45 groups, some 1.5% of its cells. Groups are added after placement repair and before
+the rows outside the macros, sampled every 2 um along every row segment
+at every eighth row position (a segment cut short between two macros gets
+one sample at its middle), and not only the cells placed so far, since
+repair and the clock tree later put buffers where placement left the rows
+empty. Grid points over macros are dropped, and each of the others moves
+to the nearest sample. Each group is one row of cells centred on its
+point. Wherever a sample is still more than 25 um from a group's far end,
+a group goes at the farthest such sample, which leaves 5 um of the 30 um
+reach for the sampling step (1 um along a row, about 1 um across eight
+rows) and legalization. The top's standard cells lie in a strip about
+65 um high, broken by the phase-detect SRAMs, where that reach takes
+about 56 groups, some 1.8% of its cells. Groups are added after placement repair and before
 legalization, then fixed and marked so that no later repair touches them.
 Their area is about 0.3% of the slice's core and is reported beside the
 utilization, which counts only the functional cells.
