@@ -74,7 +74,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 # Stray sinks: a register that the tree builder hung on a leaf more than
 # 30 um away goes to the nearest leaf of the same tree, where that is 10 um
 # nearer. One phase-detect flop of the top sat 130 um from its leaf and saw
-# 90 ps of clock slew at TT.
+# 90 ps of clock slew at TT. A register can also hang on a branch net, one
+# that feeds the tree's leaf buffers (a net that the builder's own repair
+# split): a streamer flop of the top sat 118 um from the branch's driver
+# and saw 176 ps of clock slew at TT. It is measured from that driver in
+# the same way.
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 foreach net [$block getNets] {
@@ -86,35 +90,58 @@ foreach net [$block getNets] {
     }
   }
 }
-set strays 0
-dict for {tree nets} $leaves {
-  foreach leaf $nets {
-    lassign $leaf net leaf_x leaf_y
+set sink_nets {}
+foreach net [$block getNets] {
+  set tree {}
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> name]} {
+    set tree $name
+  } else {
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
-        continue
+      if {[$iterm isInputSignal]
+          && [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[$iterm getInst] getName] -> name]} {
+        set tree $name
+        break
       }
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$distance <= 30 * $dbu} {
-        continue
+    }
+  }
+  if {$tree eq {} || ![dict exists $leaves $tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend sink_nets [list $tree $net {*}[[$iterm getInst] getLocation]]
+      break
+    }
+  }
+}
+set strays 0
+foreach sink_net $sink_nets {
+  lassign $sink_net tree net leaf_x leaf_y
+  set nets [dict get $leaves $tree]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= 30 * $dbu} {
+      continue
+    }
+    set best $net
+    set best_distance [expr {$distance - 10 * $dbu}]
+    foreach other $nets {
+      lassign $other other_net other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
       }
-      set best $net
-      set best_distance [expr {$distance - 10 * $dbu}]
-      foreach other $nets {
-        lassign $other other_net other_x other_y
-        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$other_distance < $best_distance} {
-          set best $other_net
-          set best_distance $other_distance
-        }
-      }
-      if {$best ne $net} {
-        $iterm disconnect
-        $iterm connect $best
-        incr strays
-      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr strays
     }
   }
 }
