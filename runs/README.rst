@@ -15,8 +15,9 @@ in the RTL (the equivalence and RTL reports). The runs of
 `route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
 `route_fifth <route_fifth.rst>`_, `views_sixth <views_sixth.rst>`_ and
 `views_seventh <views_seventh.rst>`_ used that RTL. The runs of
-`spares_eighth <spares_eighth.rst>`_ used the RTL of commit e5aaaab, which
-adds the revision cells of ``ID`` and ``IDCODE`` for metal-only changes.
+`spares_eighth <spares_eighth.rst>`_ and `release_ninth <release_ninth.rst>`_
+used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
+``IDCODE`` for metal-only changes.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +310,12 @@ adds the revision cells of ``ID`` and ``IDCODE`` for metal-only changes.
      - 0
      - 0
      - slice 14,734 um2 die, 280 spares; top 4,577 um2 of cells, 528 spares
+   * - `release_ninth <release_ninth.rst>`_, release build of 4e2b97f
+     - both
+     - make signoff and make handoff in a fresh clone; spare grid over every row segment (slice 28 groups, top 56, both within 30 um routed); slice SIGNOFF PASS in make signoff and with --release; top SIGNOFF FAIL on clocks alone (176.3 ps of clock slew at one register hung on a split branch net), fixed in eded3d0 and not yet built clean; flat skew 97.2 ps, the view check passes (4.3 ps)
+     - slice +24.8, top +10.2; flat +10.2
+     - 0
+     - slice +6.3, top +8.7 (FF); flat +6.3
+     - 0
+     - 0
+     - slice 14,734 um2 die, 280 spares; top 4,633 um2 of cells, 616 spares
