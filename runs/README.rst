@@ -312,7 +312,7 @@ used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
      - slice 14,734 um2 die, 280 spares; top 4,577 um2 of cells, 528 spares
    * - `release_ninth <release_ninth.rst>`_, release build of 4e2b97f
      - both
-     - make signoff and make handoff in a fresh clone; spare grid over every row segment (slice 28 groups, top 56, both within 30 um routed); slice SIGNOFF PASS in make signoff and with --release; top SIGNOFF FAIL on clocks alone (176.3 ps of clock slew at one register hung on a split branch net), fixed in eded3d0 and not yet built clean; flat skew 97.2 ps, the view check passes (4.3 ps)
+     - make signoff and make handoff in a fresh clone; spare grid over every row segment (slice 28 groups, top 56, both within 30 um routed); slice SIGNOFF PASS in make signoff and with --release; top SIGNOFF FAIL on clocks alone (176.3 ps of clock slew at one register hung on a split branch net), fixed in eded3d0 (on a copy of this build the top's clocks check then passes, flat skew 88.7 ps) and not yet built clean; flat skew 97.2 ps, the view check passes (4.3 ps)
      - slice +24.8, top +10.2; flat +10.2
      - 0
      - slice +6.3, top +8.7 (FF); flat +6.3

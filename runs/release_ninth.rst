@@ -66,6 +66,21 @@ before), none is now more than 27.9 um from its driver, and the tree got
 the new pass, wrote a database equal byte for byte to the release
 build's (no stray sink, 2,584 hold buffers).
 
+That copy's top was then routed on through the ECO and final stages
+(to 00:09) and judged in part:
+
+- ``signoff run signoff/stats_top.toml --only clocks``
+  (``build/signoff/scratch_clocks`` of the copy, 00:22 to 00:30): PASS,
+  55 of 55 items; worst clock pin slew 33.6 ps at TT
+  (``u_reg_block.cfg_bpf1_coef[23]``), port skew 38.3 ps at SS.
+- ``make check-skew check-flat-timing`` on the copy: flat skew 88.7 ps at
+  SS (the streamer's ``fifo_entry`` latest at 498.1 ps); flat timing
+  setup +16.7 ps, hold +4.0 ps (func, FF, ``pix2_tdata[8]`` to
+  ``u_pixel_pipe.edge_data[32]``).
+
+The other checks were not run on that copy, and the copy's GDS, views and
+hand-off were not made.
+
 Release 1.1 is therefore not released by this build. Its next release
 build is of the commit that carries eded3d0.
 
