@@ -9,7 +9,8 @@ the RTL was written. Findings 19 and 20 came from the review of the change to
 16 correlator lanes, which was given the requirements, the plan, the Interface
 document and the change, and worked row pairs, frame ends, late results
 halves and overrun through it cycle by cycle. It found no fault in the RTL at
-16 lanes. The last column names the testbench run (``+test=``), the
+16 lanes. Finding 21 came from the simulation of the mutants that survived
+the sign-off of release 1.0. The last column names the testbench run (``+test=``), the
 sign-off check or the project script that covers the finding. A cover that
 does not exist yet says so.
 
@@ -193,3 +194,14 @@ does not exist yet says so.
        blocked for about 6,000 cycles and the held sums wait about 5,000.
      - ``overrun`` (with that mutant applied, the run fails with a missing
        autofocus packet)
+   * - 21
+     - low
+     - The Interface document did not say what a statistics packet carries
+       when a BIST run starts while it is being sent. In simulation the rest
+       of the packet was wrong from zone word 304 on, and a frame recorded
+       during the run streamed all ones.
+     - A meeting point in the Interface document: the rest of that packet
+       and any frame recorded during the run carry undefined data, and the
+       core is reset after the run. The design is unchanged.
+     - no bench run; shown once in a simulation of a copy of the RTL, not
+       kept in the bench

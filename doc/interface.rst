@@ -660,6 +660,10 @@ Meeting points
      - the unfinished phase-detect frame is dropped and counted
    * - BIST start during a run, or through the TAP while the core is in reset
      - ignored
+   * - BIST start while a statistics packet is being sent, or a frame during
+       a run
+     - the rest of that packet, and any frame recorded during the run, carry
+       undefined data; the core is reset after the run
    * - ``st_tready`` low across frame starts
      - the waiting packet is sent whole; frames that find no free copy are
        skipped
