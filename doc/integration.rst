@@ -415,7 +415,7 @@ the metal above it around the change.
 
 Spare cells stand in groups on a regular grid over the standard-cell area
 of each level: about 1% of the slice's cells (28 groups) and 1.8% of the
-top's (56 groups, run record of the ninth pass), since every standard cell
+top's (56 groups, run record of the tenth pass), since every standard cell
 must have a complete group within 30 um. The slice's groups are part of
 its layout, so each of the four slice instances has its own.
 

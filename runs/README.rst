@@ -15,8 +15,8 @@ in the RTL (the equivalence and RTL reports). The runs of
 `route_third <route_third.rst>`_, `route_fourth <route_fourth.rst>`_,
 `route_fifth <route_fifth.rst>`_, `views_sixth <views_sixth.rst>`_ and
 `views_seventh <views_seventh.rst>`_ used that RTL. The runs of
-`spares_eighth <spares_eighth.rst>`_ and `release_ninth <release_ninth.rst>`_
-used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
+`spares_eighth <spares_eighth.rst>`_, `release_ninth <release_ninth.rst>`_
+and `release_tenth <release_tenth.rst>`_ used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
 ``IDCODE`` for metal-only changes.
 
 .. list-table::
@@ -319,3 +319,21 @@ used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
      - 0
      - 0
      - slice 14,734 um2 die, 280 spares; top 4,633 um2 of cells, 616 spares
+   * - `release_tenth <release_tenth.rst>`_, release build of adf4087
+     - both
+     - make signoff in a fresh clone with the tree step's fix: slice SIGNOFF PASS in make signoff and with --release; top SIGNOFF FAIL on the stale pending row of the clocks item alone (every clock item of the design passes, slew 32.9 ps), emptied in 02bcc70
+     - slice +24.8, top +14.7; flat +14.7
+     - 0
+     - slice +6.3, top +8.0 (FF); flat +4.9
+     - 0
+     - 0
+     - slice 14,734 um2 die, 280 spares; top 4,588 um2 of cells, 616 spares
+   * - `release_tenth <release_tenth.rst>`_, release build of 02bcc70
+     - both
+     - release 1.1: make signoff and make handoff in a fresh clone; SIGNOFF PASS at both levels in make signoff and with --release; every own check and netlist test passes; flat skew 89.5 ps, the view check passes (VIEWMAX ps)
+     - slice +24.8, top +19.1; flat +19.1
+     - 0
+     - slice +6.3, top +8.6 (FF); flat +4.6
+     - 0
+     - 0
+     - slice 14,734 um2 die, 280 spares; top 4,587 um2 of cells, 616 spares
