@@ -330,7 +330,7 @@ and `release_tenth <release_tenth.rst>`_ used the RTL of commit e5aaaab, which a
      - slice 14,734 um2 die, 280 spares; top 4,588 um2 of cells, 616 spares
    * - `release_tenth <release_tenth.rst>`_, release build of 02bcc70
      - both
-     - release 1.1: make signoff and make handoff in a fresh clone; SIGNOFF PASS at both levels in make signoff and with --release; every own check and netlist test passes; flat skew 89.5 ps, the view check passes (VIEWMAX ps)
+     - release 1.1: make signoff and make handoff in a fresh clone; SIGNOFF PASS at both levels in make signoff and with --release; every own check and netlist test passes; flat skew 89.5 ps, the view check passes (4.4 ps)
      - slice +24.8, top +19.1; flat +19.1
      - 0
      - slice +6.3, top +8.6 (FF); flat +4.6

@@ -4,9 +4,11 @@ Tenth pass: release 1.1
 Release 1.1 is commit 02bcc70. Its release build ran ``make -k -j3
 signoff`` and then ``make -k -j3 handoff`` once in a fresh clone of that
 commit under /var/cache, with an empty home folder and an empty build/,
-from 03:35 on 2026-12-23. No commit was pulled into it. It gave SIGNOFF
-PASS at both levels, and every own check and test on the routed netlists
-passed.
+from 03:35 on 2026-12-23. No commit was pulled into it. ``make signoff``
+ended at 06:25 (2 h 50 min) with every target made, and ``make handoff``
+at 06:28. It gave SIGNOFF PASS at both levels, 28 checks passed in the
+slice and 29 at the top, and every own check and test on the routed
+netlists passed.
 
 The build before it
 -------------------
@@ -77,7 +79,8 @@ All from the release build of 02bcc70.
        pin slew 32.5 ps at TT, skew 77.2 ps, port skew 39.2 ps (limit
        47.2), IR 1.157%, 136.97 mW, 0 DRC, LVS passes, mutants 27 of 30
        (17 of 20), record within 2%
-   * - top ``--release`` (``build/signoff/stats_top_release``, TOP_RELEASE)
+   * - top ``--release`` (``build/signoff/stats_top_release``, 05:42
+       to 06:46)
      - SIGNOFF PASS, 29 checks
    * - flat timing, both netlists and SPEF, five modes, SS and FF
      - PASS: setup +19.1 ps, hold +4.6 ps (func, FF, ``pix2_tdata[8]`` to
@@ -89,8 +92,8 @@ All from the release build of 02bcc70.
      - PASS: 5.822 mW against 65.923 mW at full load, 8.8%
    * - views against flat timing
      - PASS: every view within 5 ps and every constraint matched; slices in
-       the top's context at most 4.2 ps optimistic (hold at
-       ``u_slice2/scan_in[1]`` and ``u_slice1/scan_out[1]``, SS, shift);
+       the top's context at most 4.4 ps optimistic (hold at
+       ``u_slice3/scan_in[1]`` and ``u_slice2/scan_out[1]``, SS, shift);
        each level alone within 1.3 ps
    * - SLVT share, utilization, chains, scan-select proof
      - PASS: SLVT 8.7% slice, 3.7% top; 53.0% at placement with the spares
@@ -290,7 +293,7 @@ limits. Flat hold is +4.6 ps, the least margin of the release.
 Hand-off
 --------
 
-``make handoff`` ran from HANDOFF_FROM to HANDOFF_TO and built every view of
+``make handoff`` ran from 06:25 to 06:28 and built every view of
 both levels in build/handoff/ of that clone: GDS, LEF, Liberty at each
 corner, netlists with and without supply pins, SPEF, SDC for every mode,
 scan chain definitions, the BIST sequence as SVF, and the spare lists.
@@ -305,7 +308,7 @@ What was not run
 ----------------
 
 No ``--record`` was run: every figure of both levels stayed within 2% of
-runs/signoff.csv (the record check passed in each run). The first build of
-this pass, of adf4087, was not run through ``--release`` at the top once
-its sign-off had failed on the pending row; its ``make handoff`` ran and
+runs/signoff.csv (the record check passed in each run). In the first build of
+this pass, of adf4087, the top's ``--release`` started at 03:09 was
+stopped at 03:35 once its sign-off had failed on the pending row; its ``make handoff`` ran and
 its results were not used.
