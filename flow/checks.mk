@@ -14,16 +14,17 @@ PLACED_STAGE = 3_2_place
 
 .PHONY: checks check-slvt check-slvt-slice check-slvt-top check-utilization check-chains
 .PHONY: check-chains-slice check-chains-top check-skew check-flat-timing check-idle-power check-views check-cases
-.PHONY: check-spares check-spares-slice check-spares-top hold-buffers hold-buffers-slice hold-buffers-top
+.PHONY: check-spares check-spares-slice check-spares-top hold-buffers hold-buffers-slice hold-buffers-top power-groups
 
 checks: check-slvt check-utilization check-chains check-skew check-flat-timing check-idle-power check-views check-scan-select \
-	check-spares hold-buffers
+	check-spares hold-buffers power-groups
 
 # Under make signoff the checks that read a database wait for both builds,
 # also with -j; alone they read what is there.
 CHECK_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),slice top)
 check-slvt-slice check-slvt-top check-utilization check-chains-slice check-chains-top: | $(CHECK_AFTER)
 check-spares-slice check-spares-top hold-buffers-slice hold-buffers-top: | $(CHECK_AFTER)
+power-groups: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-slice signoff-top)
 
 # SLVT share
 check-slvt: check-slvt-slice check-slvt-top
@@ -93,13 +94,16 @@ check-spares-top:
 	$(CHECK_SPARES) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
 		--masters "$(call spare_list,$(TOP_SPARES))" --limit $(SPARE_LIMIT) --report $(CHECKS)/spares_stats_top.txt
 
-# Hold buffers by the endpoints that they serve, timed at the fast corner as
-# the repair saw them. The tree step's database tells its buffers from the
-# global route's, and a routed stage is timed on its extraction. On the tree
-# step's own database the count must match its log.
+# Hold cells by the endpoints that they serve, timed at the fast corner as
+# the repair saw them. Each stage that repairs hold lists the cells that it
+# inserted (hold_cells.tcl) beside its log, and a stage joins HOLD_STAGES
+# once its script records its repair. A routed stage is timed on its
+# extraction, and on the tree step's own database only its list is read.
 HOLD_BUFFERS = $(CHECK_PYTHON) -threads $(THREADS) flow/scripts/hold_buffers.py
-hold_inputs = $(if $(filter 4_cts,$(CHECK_STAGE)),--log $(1)/4_cts.log,--tree-database $(1)/4_cts.odb \
-	$(if $(filter 6_final,$(CHECK_STAGE)),--spef $(1)/$(2)_fast.spef))
+HOLD_STAGES = 4_cts 5_1_grt
+hold_lists = $(foreach stage,$(HOLD_STAGES),$(1)/$(stage)_hold_cells.txt)
+hold_inputs = --cells $(if $(filter 4_cts,$(CHECK_STAGE)),$(1)/4_cts_hold_cells.txt,$(call hold_lists,$(1))) \
+	$(if $(filter 6_final,$(CHECK_STAGE)),--spef $(1)/$(2)_fast.spef)
 
 # The top's tree and global-route stages repair hold with the slices' arcs
 # at 0.90 early, below the constraints' own 0.95.
@@ -114,6 +118,16 @@ hold-buffers-slice:
 hold-buffers-top:
 	$(TOP_ENV) BLOCK_EARLY_DERATE=$(TOP_HOLD_DERATE) $(HOLD_BUFFERS) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
 		$(call hold_inputs,$(TOP),stats_top) --report $(CHECKS)/hold_buffers_stats_top.txt
+
+# Sign-off power of each level and of the flat top, split into hold cells,
+# clock tree, macros and the rest. It reads sign-off's own outputs, whose
+# totals it must match.
+SIGNOFF_RUNS = build/signoff
+
+power-groups:
+	python3 scripts/power_groups.py --slice-run $(SIGNOFF_RUNS)/stats_slice_full --slice-config signoff/stats_slice.toml \
+		--slice-cells $(call hold_lists,$(SLICE)) --top-run $(SIGNOFF_RUNS)/stats_top_full \
+		--top-config signoff/stats_top.toml --top-cells $(call hold_lists,$(TOP)) --report $(CHECKS)/power_groups.txt
 
 # Core skew across the hierarchy
 check-skew: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt
@@ -180,4 +194,49 @@ check-cases: $(FLAT_SLICE_VIEWS).txt $(FLAT_TOP_VIEWS).txt $(SLICE)/stats_slice_
 		test $$? -eq 1
 	@for name in slvt utilization chains skew flat_timing idle_power view_timing ground_port_coupling; do \
 		echo "$$name: $$(tail -n 1 $(CASE_WORK)/$$name.txt)"; \
+	done
+
+# Bad inputs of the hold-cell and power-split checks, cheap enough for CI:
+# the hold-cell cases need only the placed slice and the power cases
+# nothing built. The power cases' clean input must pass.
+HOLD_CASES = $(CHECK_CASES)/hold_cells
+POWER_CASES = $(CHECK_CASES)/power_groups
+HOLD_CASE = $(SLICE_ENV) $(HOLD_BUFFERS) --level stats_slice
+POWER_CASE = python3 scripts/power_groups.py --slice-config $(POWER_CASES)/slice.toml --top-config $(POWER_CASES)/top.toml \
+	--top-run $(POWER_CASES)/top --top-cells $(POWER_CASES)/top/4_cts_hold_cells.txt
+
+.PHONY: check-hold-cases check-power-cases
+check-hold-cases: $(SLICE)/3_2_place.odb
+	mkdir -p $(CASE_WORK)
+	$(HOLD_CASE) --database $< --cells $(HOLD_CASES)/5_1_grt_hold_cells.txt \
+		--report $(CASE_WORK)/hold_missing.txt > /dev/null; test $$? -eq 1
+	for case in truncated miscount; do \
+		$(HOLD_CASE) --database $< --cells $(HOLD_CASES)/$$case/4_cts_hold_cells.txt \
+			--report $(CASE_WORK)/hold_$$case.txt > /dev/null; test $$? -eq 1 || exit 1; \
+	done
+	$(CHECK_PYTHON) -exit $(CHECK_CASES)/unlisted_hold_cell.py $< $(CASE_WORK)/unlisted_hold.odb > $(CASE_WORK)/unlisted_hold.log 2>&1 || \
+		{ tail -n 3 $(CASE_WORK)/unlisted_hold.log; exit 1; }
+	$(HOLD_CASE) --database $(CASE_WORK)/unlisted_hold.odb --cells $(HOLD_CASES)/unlisted/4_cts_hold_cells.txt \
+		--report $(CASE_WORK)/hold_unlisted.txt > /dev/null; test $$? -eq 1
+	grep -q '5_1_grt_hold_cells.txt is missing or empty' $(CASE_WORK)/hold_missing.txt
+	grep -q "no closing 'inserted' line" $(CASE_WORK)/hold_truncated.txt
+	grep -q 'reports 2 hold buffers inserted (RSZ-0032), .* lists 1 from repair_timing' $(CASE_WORK)/hold_miscount.txt
+	grep -q 'cells named hold<N> are in no hold-cell list, first hold8' $(CASE_WORK)/hold_unlisted.txt
+	@for name in missing truncated miscount unlisted; do \
+		echo "hold cells, $$name: $$(tail -n 1 $(CASE_WORK)/hold_$$name.txt)"; \
+	done
+
+check-power-cases:
+	mkdir -p $(CASE_WORK)
+	$(POWER_CASE) --slice-run $(POWER_CASES)/slice --slice-cells $(POWER_CASES)/slice/4_cts_hold_cells.txt \
+		--report $(CASE_WORK)/power_clean.txt > /dev/null || { cat $(CASE_WORK)/power_clean.txt; exit 1; }
+	$(POWER_CASE) --slice-run $(POWER_CASES)/lost_row --slice-cells $(POWER_CASES)/slice/4_cts_hold_cells.txt \
+		--report $(CASE_WORK)/power_lost_row.txt > /dev/null; test $$? -eq 1
+	$(POWER_CASE) --slice-run $(POWER_CASES)/slice \
+		--slice-cells $(POWER_CASES)/slice/4_cts_hold_cells.txt $(POWER_CASES)/slice/5_1_grt_hold_cells.txt \
+		--report $(CASE_WORK)/power_missing.txt > /dev/null; test $$? -eq 1
+	grep -q "stats_slice sums to 7.204 mW where sign-off's power_mw is 8.424" $(CASE_WORK)/power_lost_row.txt
+	grep -q '5_1_grt_hold_cells.txt is missing or empty' $(CASE_WORK)/power_missing.txt
+	@for name in clean lost_row missing; do \
+		echo "power groups, $$name: $$(tail -n 1 $(CASE_WORK)/power_$$name.txt)"; \
 	done

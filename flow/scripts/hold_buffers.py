@@ -1,4 +1,4 @@
-"""Hold buffers of one level's database, by the class of endpoint that each serves.
+"""Hold cells of one level's database, by the class of endpoint that each serves.
 
 Run inside OpenROAD's Python with the level's flow environment: openroad -python -no_init hold_buffers.py ...
 """
@@ -7,22 +7,25 @@ import json
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
-import odb
 from openroad import Design, Tech, get_db_block
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from hold_lists import ListError, read_lists  # noqa: E402
 
 HOLD_NAME = re.compile(r"hold\d+")
 CLASSES = ["SRAM inputs", "slice ports", "scan paths", "other"]
+STANDARD_TYPES = {"CORE", "CORE_FEEDTHRU", "CORE_TIEHIGH", "CORE_TIELOW"}
 PS = 1e12
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--database", required=True)
 parser.add_argument("--spef", help="fast-corner parasitics; without it they are estimated from placement")
-parser.add_argument("--tree-database", help="the clock-tree stage's database, to tell its buffers from later ones")
-parser.add_argument("--log", help="the stage log whose count of inserted hold buffers the database must match")
+parser.add_argument("--cells", nargs="+", required=True,
+                    help="hold-cell lists of the stages that repaired hold, each beside its stage log")
 parser.add_argument("--worst", type=int, default=5, help="endpoints listed in each class")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -41,9 +44,30 @@ def finish(verdict):
     os._exit(0 if verdict.startswith("DONE") else 1)
 
 
-for path in filter(None, [args.database, args.spef, args.tree_database, args.log]):
+for path in filter(None, [args.database, args.spef]):
     if not Path(path).is_file() or Path(path).stat().st_size == 0:
         finish(f"FAIL {args.level}: {path} is missing or empty")
+
+# Lists, and the stage logs' own counts where repair_timing inserted the cells
+try:
+    listed, lists = read_lists(args.cells)
+except ListError as error:
+    finish(f"FAIL {args.level}: {error}")
+stages = [stage for _, stage, _ in lists]
+stage_notes = []
+for path, stage, sections in lists:
+    log = path.parent / f"{stage}.log"
+    repaired = sum(len(members) for command, members in sections if command.startswith("repair_timing "))
+    counts = []
+    if log.is_file():
+        counts = [int(n) for n in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", log.read_text())]
+    elif repaired:
+        finish(f"FAIL {args.level}: {path} lists cells of repair_timing, and there is no stage log {log}")
+    if sum(counts) != repaired:
+        finish(f"FAIL {args.level}: {log} reports {sum(counts)} hold buffers inserted (RSZ-0032), "
+               f"{path} lists {repaired} from repair_timing")
+    note = "    " + ", ".join(f"{len(members)} by {command}" for command, members in sections)
+    stage_notes.append(note + (f", {sum(counts)} by its log (RSZ-0032)" if counts else ""))
 
 # evalTclString returns a Tcl error's message as if it were a result, so
 # every command runs under catch and its status is checked here.
@@ -97,26 +121,50 @@ def signal_pins(master, direction):
             if m.getSigType() not in ("POWER", "GROUND") and m.getIoType() == direction]
 
 
-# Hold buffers. repair_timing -hold names each one hold<N>.
-buffers = {}
-misfits = []
-for inst in block.getInsts():
-    if not HOLD_NAME.fullmatch(inst.getName()):
-        continue
-    master = inst.getMaster()
-    inputs, outputs = signal_pins(master, "INPUT"), signal_pins(master, "OUTPUT")
-    if len(inputs) != 1 or len(outputs) != 1:
-        misfits.append(f"{inst.getName()} ({master.getName()})")
-        continue
-    buffers[inst.getName()] = (inputs[0], outputs[0], master.getName())
-if misfits:
-    finish(f"FAIL {args.level}: {len(misfits)} cells named hold<N> are not buffers, first {misfits[0]}")
-if not buffers:
-    finish(f"FAIL {args.level}: no hold buffers (cells named hold<N>) in {args.database}")
+# odb keeps the netlist's escapes (bist_addr_q\[0\]) and the timer reports
+# names without them, so the timer's names are used throughout.
+def timer_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
-lines.append(f"Hold buffers of {args.level} in {args.database}")
+
+instances = {timer_name(inst.getName()): inst for inst in block.getInsts()}
+
+# Hold cells: the listed cells still in the database, by their master now
+cells = {}
+misfits = []
+for name, (stage, _) in listed.items():
+    inst = block.findInst(name)
+    if inst is None:
+        continue
+    outputs = signal_pins(inst.getMaster(), "OUTPUT")
+    if len(outputs) != 1:
+        misfits.append(f"{name} ({inst.getMaster().getName()})")
+        continue
+    cells[timer_name(name)] = (inst, outputs[0], stage)
+if misfits:
+    finish(f"FAIL {args.level}: {len(misfits)} listed cells have other than one output, first {misfits[0]}")
+unlisted = sorted(inst.getName() for inst in block.getInsts()
+                  if HOLD_NAME.fullmatch(inst.getName()) and inst.getName() not in listed)
+if unlisted:
+    finish(f"FAIL {args.level}: {len(unlisted)} cells named hold<N> are in no hold-cell list, first {unlisted[0]}")
+if not cells:
+    finish(f"FAIL {args.level}: no listed hold cell is in {args.database}")
+
+
+def area(master):
+    dbu = block.getDbUnitsPerMicron()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+standard = [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() in STANDARD_TYPES]
+standard_area = sum(area(inst.getMaster()) for inst in standard)
+hold_area = sum(area(inst.getMaster()) for inst, _, _ in cells.values())
+
+lines.append(f"Hold cells of {args.level} in {args.database}")
 lines.append("")
-lines.append("Hold buffers are the cells named hold<N>, as repair_timing -hold names them. Timing is OpenSTA's at")
+lines.append("Hold cells are the cells that the stages' lists record as inserted by hold repair and that are still")
+lines.append("in the database, whatever their master or name, counted by their master now. Timing is OpenSTA's at")
 lines.append("the fast corner alone, on the functional constraints with the test ports and the collar select left")
 lines.append("free and the test ports' own paths at 10 ns, as in the repair" +
              (f", with the slices' arcs derated early by {derate}." if derate else "."))
@@ -124,25 +172,20 @@ lines.append(f"Parasitics: {parasitics}.")
 lines.append("Classes, by the endpoint served: SRAM inputs (pins of fake* macros), slice ports (pins of hardened")
 lines.append("blocks), scan paths (SI pins, lockup latches, scan_out ports, and D pins reached through a scan mux's")
 lines.append("scan input), other.")
-
-if args.log:
-    counts = [int(n) for n in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", Path(args.log).read_text())]
-    if not counts:
-        finish(f"FAIL {args.level}: {args.log} reports no hold buffers inserted (RSZ-0032)")
-    if sum(counts) != len(buffers):
-        finish(f"FAIL {args.level}: {args.log} reports {sum(counts)} hold buffers inserted, the database holds {len(buffers)}")
-    lines.append(f"The stage log reports {sum(counts)} inserted, as many as the database holds.")
-
-stage_of = {}
-if args.tree_database:
-    tree = odb.dbDatabase.create()
-    odb.read_db(tree, args.tree_database)
-    tree_names = {inst.getName() for inst in tree.getChip().getBlock().getInsts() if HOLD_NAME.fullmatch(inst.getName())}
-    for name in buffers:
-        stage_of[name] = "tree" if name in tree_names else "later"
-    lines.append(f"Of the {len(buffers)} hold buffers, {sum(v == 'tree' for v in stage_of.values())} stand in "
-                 f"{args.tree_database} (the tree step's, by name) and {sum(v == 'later' for v in stage_of.values())} "
-                 "came later.")
+lines.append("")
+lines.append("Lists, by the stage that inserted the cells:")
+for (path, stage, sections), note in zip(lists, stage_notes):
+    members = [name for _, found in sections for name, _ in found]
+    kept = [name for name in members if timer_name(name) in cells]
+    resized = sum(cells[timer_name(name)][0].getMaster().getName() != listed[name][1] for name in kept)
+    lines.append(f"  {stage} ({path}):")
+    lines.append(note + ";")
+    lines.append(f"    {len(kept)} in the database, {len(members) - len(kept)} removed since, {resized} with another master.")
+lines.append("")
+lines.append(f"Hold cells: {len(cells):,} of {len(standard):,} placed standard cells "
+             f"({100.0 * len(cells) / len(standard):.1f}%), {hold_area:.1f} um2 of {standard_area:.1f} um2 of "
+             f"standard-cell area ({100.0 * hold_area / standard_area:.1f}%).")
+lines.append("Placed standard cells leave out fill, tap and spacer cells, macros and hardened blocks.")
 
 
 def json_reports(commands):
@@ -170,23 +213,15 @@ def points(check):
     return check.get("source_path", [])
 
 
-# odb keeps the netlist's escapes (bist_addr_q\[0\]) and the timer reports
-# names without them, so the timer's names are used throughout.
-def timer_name(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-instances = {timer_name(inst.getName()): inst for inst in block.getInsts()}
-
-
 def clocked(master):
     return master.isBlock() or any(m.getSigType() == "CLOCK" for m in master.getMTerms())
 
 
 def fanout_endpoints(name):
-    """Register, macro and port inputs reached from a buffer through logic."""
+    """Register, macro and port inputs reached from a hold cell through logic."""
     found = set()
-    nets = [block.findInst(name).findITerm(buffers[name][1]).getNet()]
+    inst, output, _ = cells[name]
+    nets = [inst.findITerm(output).getNet()]
     seen = set()
     while nets:
         net = nets.pop()
@@ -212,19 +247,19 @@ def report_to(endpoint):
             "-path_delay min -format json")
 
 
-# A buffer serves the endpoint of least slack among those whose worst hold
-# path it lies on. The endpoints' own worst paths settle most buffers; the
-# rest take the worst path through themselves, which is slower to find.
-candidates = sorted(set().union(*(fanout_endpoints(name) for name in buffers)))
+# A hold cell serves the endpoint of least slack among those whose worst
+# hold path it lies on. The endpoints' own worst paths settle most cells;
+# the rest take the worst path through themselves, which is slower to find.
+candidates = sorted(set().union(*(fanout_endpoints(name) for name in cells)))
 worst = {endpoint: checks for endpoint, checks in json_reports([(e, report_to(e)) for e in candidates]).items() if checks}
 serves = {}
 for endpoint, checks in sorted(worst.items(), key=lambda item: item[1][0]["slack"], reverse=True):
     for point in points(checks[0]):
-        if point.get("instance") in buffers:
+        if point.get("instance") in cells:
             serves[point["instance"]] = endpoint
-rest = sorted(set(buffers) - set(serves))
-through = json_reports([(name, f"report_checks -through [get_pins {name}/{buffers[name][1]}] -path_delay min -format json")
-                        for name in rest])
+rest = sorted(set(cells) - set(serves))
+through = json_reports([(name, f"report_checks -through [get_pins {quoted(name + '/' + cells[name][1])}] "
+                               "-path_delay min -format json") for name in rest])
 untimed = []
 for name in rest:
     if not through[name]:
@@ -264,22 +299,22 @@ def classify(check):
 
 
 def inserted(check):
-    """Hold buffers on a path and their cell delay in ps."""
+    """Hold cells on a path and their cell delay in ps."""
     count = 0
     delay = 0.0
     path = points(check)
     for before, after in zip(path, path[1:]):
         instance = after.get("instance", "")
-        if instance in buffers and before.get("instance") == instance:
+        if instance in cells and before.get("instance") == instance:
             count += 1
             delay += (after["arrival"] - before["arrival"]) * PS
     return count, delay
 
 
 by_class = defaultdict(list)
-endpoint_buffers = defaultdict(list)
+endpoint_cells = defaultdict(list)
 for name, endpoint in serves.items():
-    endpoint_buffers[endpoint].append(name)
+    endpoint_cells[endpoint].append(name)
 endpoint_class = {endpoint: classify(worst[endpoint][0]) for endpoint in endpoints}
 for name, endpoint in serves.items():
     by_class[endpoint_class[endpoint]].append(name)
@@ -295,44 +330,61 @@ def requirement(check):
             "uncertainty": required - capture - margin + crpr, "slack": check["slack"] * PS}
 
 
+def stage_counts(names):
+    found = Counter(cells[name][2] for name in names)
+    return "".join(f"{found[stage]:>{len(stage) + 2}}" for stage in stages)
+
+
+def names_area(names):
+    return sum(area(cells[name][0].getMaster()) for name in names)
+
+
+stage_heading = "".join(f"{stage:>{len(stage) + 2}}" for stage in stages)
 lines.append("")
-stage_heading = f"{'tree':>6}{'later':>7}" if stage_of else ""
-lines.append(f"{'class':<14}{'buffers':>8}{stage_heading}{'endpoints':>11}{'buffers per endpoint':>22}")
+lines.append(f"{'class':<14}{'cells':>8}{stage_heading}{'area um2':>10}{'endpoints':>11}{'cells per endpoint':>20}")
 for name in CLASSES:
     members = by_class.get(name, [])
-    served = {serves[b] for b in members}
-    stages = ""
-    if stage_of:
-        stages = f"{sum(stage_of[b] == 'tree' for b in members):>6}{sum(stage_of[b] == 'later' for b in members):>7}"
+    served = {serves[member] for member in members}
     per = f"{len(members) / len(served):.1f}" if served else "-"
-    lines.append(f"{name:<14}{len(members):>8}{stages}{len(served):>11}{per:>22}")
-lines.append(f"{'total':<14}{len(serves):>8}{'':>{len(stage_heading)}}{len(endpoint_buffers):>11}")
+    lines.append(f"{name:<14}{len(members):>8}{stage_counts(members)}{names_area(members):>10.1f}{len(served):>11}{per:>20}")
 if untimed:
-    lines.append(f"{len(untimed)} buffers lie on no timed hold path and are in no class: {', '.join(untimed[:6])}"
+    lines.append(f"{'no class':<14}{len(untimed):>8}{stage_counts(untimed)}{names_area(untimed):>10.1f}")
+lines.append(f"{'total':<14}{len(cells):>8}{stage_counts(cells)}{hold_area:>10.1f}{len(endpoint_cells):>11}")
+if untimed:
+    lines.append(f"{len(untimed)} hold cells lie on no timed hold path and are in no class: {', '.join(untimed[:6])}"
                  + (" ..." if len(untimed) > 6 else ""))
 
+by_master = defaultdict(list)
+for name, (inst, _, _) in cells.items():
+    by_master[inst.getMaster().getName()].append(name)
 lines.append("")
-lines.append("Worst endpoints of each class, by buffers serving them and then by buffer delay on their worst hold path.")
+lines.append(f"{'master':<26}{'cells':>8}{stage_heading}{'area um2':>10}")
+for master, members in sorted(by_master.items(), key=lambda item: (-len(item[1]), item[0])):
+    lines.append(f"{master:<26}{len(members):>8}{stage_counts(members)}{names_area(members):>10.1f}")
+
+lines.append("")
+lines.append("Worst endpoints of each class, by hold cells serving them and then by their delay on the worst hold path.")
 lines.append("Required is the hold check's required time; it is the capture clock plus uncertainty and the library")
 lines.append("hold (output delay at a port), less CRPR. Skew is capture less launch clock arrival, less CRPR; the data")
 lines.append("path from the launch clock must be at least skew + uncertainty + hold long. Times in ps.")
 for name in CLASSES:
     served = sorted({serves[b] for b in by_class.get(name, [])},
-                    key=lambda e: (-len(endpoint_buffers[e]), -inserted(worst[e][0])[1], e))
+                    key=lambda e: (-len(endpoint_cells[e]), -inserted(worst[e][0])[1], e))
     if not served:
         continue
     lines.append("")
     lines.append(f"{name}")
-    lines.append(f"  {'endpoint':<44}{'buffers':>8}{'on path':>8}{'delay':>7}{'required':>9}{'hold':>6}{'skew':>7}"
+    lines.append(f"  {'endpoint':<44}{'cells':>8}{'on path':>8}{'delay':>7}{'required':>9}{'hold':>6}{'skew':>7}"
                  f"{'uncert':>7}{'slack':>7}  startpoint")
     for endpoint in served[:args.worst]:
         check = worst[endpoint][0]
         on_path, delay = inserted(check)
         parts = requirement(check)
-        lines.append(f"  {endpoint:<44}{len(endpoint_buffers[endpoint]):>8}{on_path:>8}{delay:>7.1f}"
+        lines.append(f"  {endpoint:<44}{len(endpoint_cells[endpoint]):>8}{on_path:>8}{delay:>7.1f}"
                      f"{parts['required']:>9.1f}{parts['hold']:>6.1f}{parts['skew']:>7.1f}{parts['uncertainty']:>7.1f}"
                      f"{parts['slack']:>7.1f}  {check['startpoint']}")
 
-finish(f"DONE {args.level}: {len(buffers)} hold buffers, " +
+finish(f"DONE {args.level}: {len(cells)} hold cells, {hold_area:.1f} um2 "
+       f"({100.0 * hold_area / standard_area:.1f}% of standard-cell area), " +
        ", ".join(f"{name} {len(by_class.get(name, []))}" for name in CLASSES) +
        (f", {len(untimed)} on no timed path" if untimed else ""))
