@@ -85,17 +85,21 @@ $(SLICE)/3_place.png: $(SLICE)/3_2_place.odb flow/scripts/image_boxes.tcl flow/s
 # Clock tree and routing, eight threads a run
 LAYOUT_THREADS = 8
 OPENROAD_LAYOUT = openroad -no_init -exit -threads $(LAYOUT_THREADS)
-# Hold margins in ps. Flat timing reads hold inside a block a few ps worse
-# than the block alone, and the first routed slice missed by 5.6 ps at 10.
-# The top's far registers (the streamer's return data) read their clock
-# 21 ps later once routed than at global route, and missed by 6 ps at 15.
-SLICE_HOLD_MARGIN = 20
-TOP_HOLD_MARGIN = 25
+# Hold margins in ps, above the 8 ps uncertainty. Against sign-off on the
+# routed wires, the tree step's estimate of a hop inside one clock branch
+# reads at most 4.4 ps (slice) and 3.6 ps (top) optimistic at the 99th
+# percentile (release 1.1). The tail, up to 16 ps on hops between branches,
+# ports and one zone store's inputs, is mended on the routed extraction by
+# the ECO, which brings every endpoint to ECO_HOLD_TARGET. Flat timing reads
+# up to 4 ps less than a level alone, so the target is 10.
+SLICE_HOLD_MARGIN = 10
+TOP_HOLD_MARGIN = 10
+ECO_HOLD_TARGET = 10
 
 .PHONY: slice-cts
 slice-cts: $(SLICE)/4_cts.odb
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_3_scan.odb flow/scripts/cts.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_3_scan.odb flow/scripts/cts.tcl flow/scripts/hold_cells.tcl
 	$(SLICE_ENV) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) HOLD_KEEP_PINS="u_hist.*/wdata_in*" \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(SLICE)/4_cts.log 2>&1
 
@@ -108,16 +112,17 @@ slice-gds: $(SLICE)/6_final.gds
 slice-final-image: $(SLICE)/6_final.png
 slice: slice-gds slice-final-image
 
-$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_cells.tcl
 	$(SLICE_ENV) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 \
 		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(SLICE)/5_1_grt.log 2>&1
 
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(SLICE)/5_2_route.log 2>&1
 
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl \
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl flow/scripts/hold_cells.tcl \
 		flow/scripts/router_check.tcl
-	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 sh flow/scripts/eco_stage.sh $(SLICE) $(OPENROAD_LAYOUT) flow/scripts/eco.tcl
+	$(SLICE_ENV) TOP_ROUTING_LAYER=M6 MACRO_EXTENSION=2 ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+		sh flow/scripts/eco_stage.sh $(SLICE) $(OPENROAD_LAYOUT) flow/scripts/eco.tcl
 
 $(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl
 	$(SLICE_ENV) $(OPENROAD_LAYOUT) flow/scripts/final.tcl > $(SLICE)/6_final.log 2>&1
@@ -237,20 +242,21 @@ top-gds: $(TOP)/6_final.gds
 top-final-image: $(TOP)/6_final.png
 top: top-gds top-final-image
 
-$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(SLICE_VIEWS_DIGEST)
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 ROOT_ALLOWANCE=40 BLOCK_EARLY_DERATE=0.90 \
+$(TOP)/4_cts.odb: $(TOP)/3_3_scan.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/hold_cells.tcl $(SLICE_VIEWS_DIGEST)
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BLOCK_CLOCK=$(SLICE)/stats_slice_slow_clock.txt BALANCE_GATES=1 ROOT_ALLOWANCE=40 \
 		$(OPENROAD_LAYOUT) flow/scripts/cts.tcl > $(TOP)/4_cts.log 2>&1
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl
-	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" BLOCK_EARLY_DERATE=0.90 \
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_cells.tcl
+	$(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" \
 		$(OPENROAD_LAYOUT) flow/scripts/global_route.tcl > $(TOP)/5_1_grt.log 2>&1
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_LAYOUT) flow/scripts/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl \
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_stage.sh flow/scripts/routed_spef.tcl flow/scripts/hold_cells.tcl \
 		flow/scripts/router_check.tcl
-	$(TOP_ENV) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" sh flow/scripts/eco_stage.sh $(TOP) \
+	$(TOP_ENV) TOP_ROUTING_LAYER=M7 MACRO_EXTENSION=0 LAYER_RC="$(TOP_LAYER_RC)" ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+		sh flow/scripts/eco_stage.sh $(TOP) \
 		$(OPENROAD_LAYOUT) flow/scripts/eco.tcl
 
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/routed_spef.tcl

@@ -100,14 +100,10 @@ check-spares-top:
 # once its script records its repair. A routed stage is timed on its
 # extraction, and on the tree step's own database only its list is read.
 HOLD_BUFFERS = $(CHECK_PYTHON) -threads $(THREADS) flow/scripts/hold_buffers.py
-HOLD_STAGES = 4_cts 5_1_grt
+HOLD_STAGES = 4_cts 5_1_grt 5_3_eco
 hold_lists = $(foreach stage,$(HOLD_STAGES),$(1)/$(stage)_hold_cells.txt)
 hold_inputs = --cells $(if $(filter 4_cts,$(CHECK_STAGE)),$(1)/4_cts_hold_cells.txt,$(call hold_lists,$(1))) \
 	$(if $(filter 6_final,$(CHECK_STAGE)),--spef $(1)/$(2)_fast.spef)
-
-# The top's tree and global-route stages repair hold with the slices' arcs
-# at 0.90 early, below the constraints' own 0.95.
-TOP_HOLD_DERATE = 0.90
 
 hold-buffers: hold-buffers-slice hold-buffers-top
 
@@ -116,7 +112,7 @@ hold-buffers-slice:
 		$(call hold_inputs,$(SLICE),stats_slice) --report $(CHECKS)/hold_buffers_stats_slice.txt
 
 hold-buffers-top:
-	$(TOP_ENV) BLOCK_EARLY_DERATE=$(TOP_HOLD_DERATE) $(HOLD_BUFFERS) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
+	$(TOP_ENV) $(HOLD_BUFFERS) --level stats_top --database $(TOP)/$(CHECK_STAGE).odb \
 		$(call hold_inputs,$(TOP),stats_top) --report $(CHECKS)/hold_buffers_stats_top.txt
 
 # Sign-off power of each level and of the flat top, split into hold cells,

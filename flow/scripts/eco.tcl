@@ -16,6 +16,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] router_check.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 set slew_limit 320.0
 set threshold [expr {0.9 * $slew_limit}]
@@ -66,6 +67,25 @@ proc slow_loads {threshold block_cells block_threshold} {
   return $found
 }
 
+# Endpoints under the hold target at FF, with their slack
+proc short_endpoints {target} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $target \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $found
+}
+
+# Delay cells by their delay at FF into a flop's input (10 ps edge, 1 fF),
+# taken early
+set delay_cells {
+  HB1xp67_ASAP7_75t_R 12.0
+  HB2xp67_ASAP7_75t_R 18.5
+  HB3xp67_ASAP7_75t_R 25.5
+  HB4xp67_ASAP7_75t_R 33.5
+}
+
 read_db $routed
 set block [ord::get_db_block]
 routed_slews $routed $::env(RESULTS)/5_3_eco_before_slow.spef $::env(RESULTS)/5_3_eco_before_spef.log
@@ -75,8 +95,21 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS)/5_3_eco_before_slow.spef
 set slow [slow_loads $threshold $block_cells $block_threshold]
 
-if {[dict size $slow] == 0} {
+# Hold at FF on the same extraction, which is sign-off's, with every mode
+# timed at once as in the tree step. The tree step repairs on estimated
+# wires, and a few endpoints read up to 16 ps less once routed.
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
+unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
+set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
+read_spef -corner fast $::env(RESULTS)/5_3_eco_before_slow.spef
+set hold_target $::env(ECO_HOLD_TARGET)
+set short [short_endpoints $hold_target]
+puts [format "eco: %d endpoints under %.1f ps of hold slack at FF" [llength $short] $hold_target]
+
+if {[dict size $slow] == 0 && [llength $short] == 0} {
   puts "eco: no load within 10% of the slew limit at SS, nor over $block_threshold ps from a slice, database copied"
+  hold_cells_snapshot
+  hold_cells_record 5_3_eco "eco: none under $hold_target ps"
   file copy -force $routed $output
   # file copy keeps the routed database's time, which would leave the copy
   # older than this script for make.
@@ -114,6 +147,7 @@ global_route -start_incremental
 set index 0
 set touched {}
 set buffers {}
+set hold_pins {}
 set units [$block getDbUnitsPerMicron]
 dict for {net entries} $slow {
   set pins {}
@@ -166,6 +200,65 @@ dict for {net entries} $slow {
   lappend buffers $buffer
   incr index
 }
+
+# One delay cell in front of each short endpoint, the smallest that covers
+# its miss with 2 ps to spare. An endpoint whose setup slack at SS could not
+# take three times that delay, a net kept from hold repair, or an output
+# port is left to sign-off and named here.
+hold_cells_snapshot
+set hold_index 0
+set hold_left 0
+foreach entry $short {
+  lassign $entry name slack
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "eco: hold at $name ([format %.1f $slack] ps) left, not a cell pin"
+    incr hold_left
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {[[$iterm getNet] isDoNotTouch]} {
+    puts "eco: hold at $name ([format %.1f $slack] ps) left, its net is kept from hold repair"
+    incr hold_left
+    continue
+  }
+  set miss [expr {$hold_target - $slack + 2.0}]
+  set cell ""
+  foreach {master delay} $delay_cells {
+    set cell $master
+    set cell_delay $delay
+    if {$delay >= $miss} {
+      break
+    }
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < 3 * $cell_delay} {
+    puts [format "eco: hold at %s (%.1f ps) left, setup slack %.1f ps at SS" $name $slack $setup]
+    incr hold_left
+    continue
+  }
+  lassign [$iterm getAvgXY] found px py
+  if {!$found} {
+    error "eco: no location for $name"
+  }
+  set location [list [expr {$px / $units}] [expr {$py / $units}]]
+  set cell_name eco_hold_cell_$hold_index
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location $location \
+    -buffer_name $cell_name -net_name eco_hold_net_$hold_index
+  set driver [sta::net_driver_pins [get_nets -of_objects $pin]]
+  set inserted [get_full_name [get_cells -of_objects $driver]]
+  if {![string match "${cell_name}*" $inserted]} {
+    error "eco: $name is driven by $inserted, not by the new delay cell"
+  }
+  puts [format "eco: hold at %s %.1f ps, %s %s in front" $name $slack $cell $inserted]
+  lappend buffers $inserted
+  lappend hold_pins $name
+  incr hold_index
+}
+hold_cells_record 5_3_eco "eco: one delay cell at each endpoint under $hold_target ps"
+puts "eco: $hold_index delay cells for hold, $hold_left short endpoints left"
 
 # Only the new buffers move.
 set held {}
@@ -278,6 +371,12 @@ foreach name [lsort -unique $touched] {
   }
 }
 puts [format "eco: %d nets split, worst edge on them %.1f ps at SS (%s)" [llength $buffers] $worst $where]
+read_spef -corner fast $::env(RESULTS)/5_3_eco_after_slow.spef
+foreach name $hold_pins {
+  puts [format "eco: hold at %s now %.1f ps at FF" $name [get_property [get_pins $name] slack_min]]
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 if {$worst > $slew_limit} {
   error "eco: $where still at $worst ps"
 }

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(LEVEL)_func.sdc
@@ -14,14 +15,6 @@ unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]
 # Test mode and scan enable never change during an at-speed cycle, so their
 # own paths get the shift period instead of the core period.
 set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
-
-# The slices' timing views hold one clock-to-output table for the latest
-# arrival, so hold at their outputs reads optimistic (flat timing of build
-# T4 read -10.8 ps at FF on slice readout data into the streamer). Repair
-# here takes the slices' arcs a further 5% early.
-if {[info exists ::env(BLOCK_EARLY_DERATE)]} {
-  set_timing_derate -early -cell_delay $::env(BLOCK_EARLY_DERATE) [get_cells -filter "ref_name == stats_slice" *]
-}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAYER_RC)]} {
@@ -51,7 +44,15 @@ global_route -start_incremental
 # the long nets under the slices
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# The kit's hold delay cells, barred with every *xp* cell by the platform,
+# are freed for hold repair alone. One HB4xp67 gives about 34 ps at FF,
+# where a BUFx2 gives 13, so it stands in for a string of buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+hold_cells_snapshot
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+hold_cells_record 5_1_grt "repair_timing -hold -hold_margin $::env(HOLD_MARGIN)"
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_congestion_incremental.rpt
 check_placement -verbose

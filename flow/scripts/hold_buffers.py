@@ -57,17 +57,24 @@ stages = [stage for _, stage, _ in lists]
 stage_notes = []
 for path, stage, sections in lists:
     log = path.parent / f"{stage}.log"
-    repaired = sum(len(members) for command, members in sections if command.startswith("repair_timing "))
+    repaired = [master for command, members in sections if command.startswith("repair_timing ")
+                for _, master in members]
     counts = []
     if log.is_file():
         counts = [int(n) for n in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", log.read_text())]
     elif repaired:
         finish(f"FAIL {args.level}: {path} lists cells of repair_timing, and there is no stage log {log}")
-    if sum(counts) != repaired:
+    # The repair's own count leaves out some delay cells (182 reported for
+    # 402 HB4xp67 inserted in one trial), so it is compared only where every
+    # listed cell is a plain buffer. The list, taken from the database, stands.
+    delay_cells = any(master.startswith("HB") for master in repaired)
+    if not delay_cells and sum(counts) != len(repaired):
         finish(f"FAIL {args.level}: {log} reports {sum(counts)} hold buffers inserted (RSZ-0032), "
-               f"{path} lists {repaired} from repair_timing")
+               f"{path} lists {len(repaired)} from repair_timing")
     note = "    " + ", ".join(f"{len(members)} by {command}" for command, members in sections)
-    stage_notes.append(note + (f", {sum(counts)} by its log (RSZ-0032)" if counts else ""))
+    if counts:
+        note += f", {sum(counts)} by its log (RSZ-0032{', not compared, since delay cells are listed' if delay_cells else ''})"
+    stage_notes.append(note)
 
 # evalTclString returns a Tcl error's message as if it were a result, so
 # every command runs under catch and its status is checked here.
@@ -101,9 +108,6 @@ tcl("set_propagated_clock [all_clocks]")
 tcl("unset_case_analysis [get_ports $::env(TEST_PORTS)]")
 tcl("unset_case_analysis [get_pins $::env(BIST_MODE_PIN)]")
 tcl("set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]")
-derate = os.environ.get("BLOCK_EARLY_DERATE")
-if derate:
-    tcl(f"set_timing_derate -early -cell_delay {derate} [get_cells -filter \"ref_name == stats_slice\" *]")
 tcl("source $::env(PLATFORM_DIR)/setRC.tcl")
 if args.spef:
     tcl(f"read_spef {args.spef}")
@@ -166,8 +170,7 @@ lines.append("")
 lines.append("Hold cells are the cells that the stages' lists record as inserted by hold repair and that are still")
 lines.append("in the database, whatever their master or name, counted by their master now. Timing is OpenSTA's at")
 lines.append("the fast corner alone, on the functional constraints with the test ports and the collar select left")
-lines.append("free and the test ports' own paths at 10 ns, as in the repair" +
-             (f", with the slices' arcs derated early by {derate}." if derate else "."))
+lines.append("free and the test ports' own paths at 10 ns, as in the repair.")
 lines.append(f"Parasitics: {parasitics}.")
 lines.append("Classes, by the endpoint served: SRAM inputs (pins of fake* macros), slice ports (pins of hardened")
 lines.append("blocks), scan paths (SI pins, lockup latches, scan_out ports, and D pins reached through a scan mux's")
@@ -321,7 +324,13 @@ for name, endpoint in serves.items():
 
 
 def requirement(check):
-    launch = check["source_clock_path"][-1]["arrival"] * PS if check.get("source_clock_path") else 0.0
+    # A path from an input port has no launch clock path. Its budget counts
+    # from the registers' mean clock arrival (a reference pin), which is its
+    # first arrival at a minimum input delay of 0.
+    if check.get("source_clock_path"):
+        launch = check["source_clock_path"][-1]["arrival"] * PS
+    else:
+        launch = check["source_path"][0]["arrival"] * PS if check.get("source_path") else 0.0
     capture = check["target_clock_path"][-1]["arrival"] * PS if check.get("target_clock_path") else 0.0
     crpr = -check.get("crpr", 0.0) * PS
     margin = check.get("margin", 0.0) * PS
