@@ -131,11 +131,13 @@ $(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KIT_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE)
 
-# The fakeram and fakeregfile macros have no layout, so their cells stay empty.
-$(SLICE)/6_final.gds: $(SLICE)/6_final.odb $(SLICE)/klayout.lyt
+# The fakeram and fakeregfile macros have no layout, so their cells stay
+# empty. The stream's time stamps are cleared, so that a build repeats.
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb $(SLICE)/klayout.lyt flow/scripts/gds_timestamps.py
 	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=stats_slice -rd in_def=$(SLICE)/6_final.def \
 		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/6_gds.log 2>&1
+	python3 flow/scripts/gds_timestamps.py $@ >> $(SLICE)/6_gds.log
 
 $(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts/layout_image.py
 	RESULTS=$(SLICE) STAGE=6_final BOXES=$(SLICE)/6_final_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(SLICE)/6_image.log 2>&1
@@ -266,10 +268,11 @@ $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SLICE)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SLICE)/6_final.gds flow/scripts/gds_timestamps.py
 	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=stats_top -rd in_def=$(TOP)/6_final.def \
 		-rd in_files="$(KIT_GDS) $(SLICE)/6_final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1
+	python3 flow/scripts/gds_timestamps.py $@ >> $(TOP)/6_gds.log
 
 $(TOP)/6_final.png: $(TOP)/6_final.odb flow/scripts/image_boxes.tcl flow/scripts/layout_image.py
 	RESULTS=$(TOP) STAGE=6_final BOXES=$(TOP)/6_final_boxes.tsv $(OPENROAD) flow/scripts/image_boxes.tcl > $(TOP)/6_image.log 2>&1
