@@ -151,6 +151,68 @@ still arrive late is moved up its tree while that brings them nearer the
 mean. The slice's mean latency is written beside its timing view. Skew
 across the hierarchy must stay within 100 ps in flat timing.
 
+Hold budget
+~~~~~~~~~~~
+
+Hold is closed at FF. A path meets hold when its launch clock arrival plus
+its own delay reaches the capture clock arrival plus the 8 ps uncertainty and
+the library hold, less the common part of the two clock paths (CRPR). The
+flow repairs hold twice on estimated wires, after the tree and after global
+route, with a margin of 10 ps above that requirement, and a third time on
+the routed extraction in the ECO stage, where each endpoint is brought to
+10 ps. Flat timing reads a few ps less than each level alone, so sign-off of
+each level must keep +4.6 ps or more. The classes below have their figures
+from the routed release 1.1, at FF with the 0.95 early derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Requirement
+     - Own delay
+     - Cells needed
+   * - Scan hop inside one clock branch
+     - SI hold 5.8 ps, uncertainty 8, skew after CRPR 1 to 5
+     - clock to QN of SDFHx1, 31 to 33 ps
+     - none: about 15 ps in hand
+   * - Scan hop between branches
+     - as above, skew 21 (slice) to 31 ps (top), up to 74 ps from the
+       pixel pipelines into the streamer's late leaves
+     - 31 to 33 ps
+     - one or two HB4xp67
+   * - SRAM input
+     - fakeram hold 50 ps at every corner, uncertainty 8, skew about 0
+     - clock to QN and the collar's gate, 63 to 81 ps
+     - none, or one delay cell where the SRAM leaf is early
+   * - Slice input port
+     - minimum input delay 0 from the registers' mean arrival, capture
+       10 to 17 ps after the mean, input hold 5.6 ps
+     - the top's driver and the port wire, about 12 ps
+     - one delay cell
+   * - Slice output into a top register
+     - the top register's hold, capture branch against the slice's ``clk``
+       pin
+     - the slice view's clock-to-output, about 180 ps at FF
+     - none, except into the streamer's gated branch
+
+A hold buffer (BUFx2) gives about 15 ps at FF and HB4xp67 about 34 ps, for
+1.4 times its area, so hold repair uses the kit's delay cells. The platform
+bars every ``*xp*`` cell, and the flow frees HB1xp67 to HB4xp67 (RVT) for
+hold repair alone.
+
+The margin comes from the gap between the estimate and the routed
+extraction, measured endpoint by endpoint on release 1.1. Inside one clock
+branch the estimate read at most 4.4 ps (slice) and 6.1 ps (top) too much
+slack at the 99th percentile. Between branches, from ports, and on one zone
+store's inputs, it read up to 16 ps too much. There the clock tree's leaves
+move differently once routed: the slice's gated branch arrives 11 ps earlier
+than its estimate and the free clock 2 ps, while the streamer's far leaves at
+the top arrive 6 to 9 ps later and the pixel pipelines' 4 to 7 ps earlier.
+No single clock wire setting removes that spread, so the margin covers the
+in-branch gap and the ECO the tail. In release 1.1 a margin of 20 (slice)
+and 25 ps (top) bought one buffer on nearly every scan hop for the sake of
+a few dozen endpoints.
+
 
 Slice
 -----

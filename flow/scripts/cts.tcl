@@ -769,7 +769,6 @@ hold_cells_record 4_cts "repair_timing -hold -hold_margin $::env(HOLD_MARGIN)"
 set_dont_use $delay_cells
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

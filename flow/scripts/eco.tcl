@@ -217,8 +217,10 @@ foreach entry $short {
     continue
   }
   set net [get_nets -of_objects $pin]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no database pin or net for $name"
+  }
   if {[[$iterm getNet] isDoNotTouch]} {
     puts "eco: hold at $name ([format %.1f $slack] ps) left, its net is kept from hold repair"
     incr hold_left

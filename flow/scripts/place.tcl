@@ -109,7 +109,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-optimize_mirroring
+
+# No optimize_mirroring, here or after the tree. It takes nets of equal
+# length in the order of their addresses in memory, so runs from one
+# database differ: the top's tree step mirrored 14,410 or 14,411 cells, and
+# its placement differed in one cell. The next legalization puts nearly
+# every cell back in its row's orientation anyway.
 check_placement -verbose
 estimate_parasitics -placement
 report_design_area
