@@ -236,3 +236,30 @@ check-power-cases:
 	@for name in clean lost_row missing; do \
 		echo "power groups, $$name: $$(tail -n 1 $(CASE_WORK)/power_$$name.txt)"; \
 	done
+
+# Repeat check against a second build of the same commit, made in another
+# clone from an empty build folder
+.PHONY: check-repeat
+check-repeat:
+	$(if $(REPEAT_BUILD),,$(error give the other build folder as REPEAT_BUILD))
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) flow/scripts/repeat_check.py $(SLICE) $(REPEAT_BUILD)/stats_slice > $(CHECKS)/repeat_stats_slice.txt \
+		|| (tail -3 $(CHECKS)/repeat_stats_slice.txt; exit 1)
+	$(CHECK_PYTHON) flow/scripts/repeat_check.py $(TOP) $(REPEAT_BUILD)/stats_top > $(CHECKS)/repeat_stats_top.txt \
+		|| (tail -3 $(CHECKS)/repeat_stats_top.txt; exit 1)
+	tail -n 1 $(CHECKS)/repeat_stats_slice.txt $(CHECKS)/repeat_stats_top.txt
+
+# The repeat check on a copy of one database, on two stages that differ,
+# and on a missing database
+.PHONY: check-repeat-cases
+check-repeat-cases: $(SLICE)/3_1_global.odb $(SLICE)/3_2_place.odb
+	mkdir -p $(CASE_WORK)
+	cp $(SLICE)/3_1_global.odb $(CASE_WORK)/repeat_copy.odb
+	$(CHECK_PYTHON) flow/scripts/repeat_check.py $(SLICE)/3_1_global.odb $(CASE_WORK)/repeat_copy.odb \
+		> $(CASE_WORK)/repeat_same.txt 2>&1
+	$(CHECK_PYTHON) flow/scripts/repeat_check.py $(SLICE)/3_1_global.odb $(SLICE)/3_2_place.odb \
+		> $(CASE_WORK)/repeat_placed.txt 2>&1; test $$? -eq 1
+	rm -f $(CASE_WORK)/repeat_missing.odb
+	$(CHECK_PYTHON) flow/scripts/repeat_check.py $(SLICE)/3_1_global.odb $(CASE_WORK)/repeat_missing.odb \
+		> $(CASE_WORK)/repeat_missing.txt 2>&1; test $$? -eq 2
+	@for name in same placed missing; do echo "repeat check, $$name: $$(tail -n 1 $(CASE_WORK)/repeat_$$name.txt)"; done

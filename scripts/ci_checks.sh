@@ -33,8 +33,8 @@ early=$!
 echo "ci: flow checks against deliberately bad inputs"
 make check-flow-cases
 
-echo "ci: hold-cell and power-split checks against deliberately bad inputs"
-make check-hold-cases check-power-cases
+echo "ci: hold-cell, power-split and repeat checks against deliberately bad inputs"
+make check-hold-cases check-power-cases check-repeat-cases
 
 echo "ci: proof behind the at-speed scan exception"
 make check-scan-select
