@@ -757,7 +757,10 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Setup to 20 ps, above the 15 ps that each level keeps at sign-off. At 10
+# the slice's clock-gate enable from bist_mode_q, which meets the root
+# gate's early clock, signed off at +14.2 ps in capture mode.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 # The kit's hold delay cells, barred with every *xp* cell by the platform,
 # are freed for hold repair alone. One HB4xp67 gives about 34 ps at FF,
 # where a BUFx2 gives 13, so it stands in for a string of buffers.
