@@ -154,3 +154,120 @@ two global routes from one tree step with a deterministic mirroring pass
 in its place. The GDS writer stamps the library and each structure with
 the time of the run, and ``flow/scripts/gds_timestamps.py`` clears those
 stamps, as KLayout's own writer does with its time stamps off.
+
+Development builds
+------------------
+
+The flow changes were tried in two development builds under /var/cache,
+both on 2026-12-23. They reused stages that the changes leave alone, so
+neither is a clean build of a commit.
+
+- Build A took release 1.1's scan-stitched slice and ran the tree step on
+  with commit b14e999 (hold at 10 ps, delay cells, the hold ECO). Its top
+  was built from release 1.1's synthesis on A's slice views with commit
+  1d11732 (no ``optimize_mirroring``). Its slice's capture-mode setup slack
+  was +14.2 ps, on the clock-gate enable from ``bist_mode_q`` into the root
+  gate, whose clock arrives 200 ps ahead of the launching register. Commit
+  705bbd0 therefore repairs setup to 20 ps instead of 10.
+- Build B took release 1.1's global placement of the slice and its top's
+  synthesis, and ran everything after them with commit 705bbd0.
+
+.. list-table:: Release 1.1 against the development builds, sign-off at each level
+   :header-rows: 1
+
+   * - figure
+     - 1.1 slice
+     - B slice
+     - 1.1 top
+     - A top
+     - B top
+   * - placed standard cells
+     - 26,903
+     - 24,692
+     - 34,514
+     - 29,311
+     - 29,462
+   * - hold cells (tree, global route, ECO)
+     - 2,737 (2,584, 153, 0)
+     - 508 (448, 25, 35)
+     - 6,665 (6,240, 425, 0)
+     - 1,501 (1,237, 130, 134)
+     - 1,658 (1,288, 167, 203)
+   * - hold-cell area
+     - 199.5 um2
+     - not measured
+     - 485.9 um2
+     - 147.3 um2
+     -
+   * - cell area
+     - 3,553.0 um2
+     - 3,405.1 um2
+     - 4,587.3 um2
+     - 4,257.4 um2
+     -
+   * - setup slack, every mode, SS
+     - +24.8 ps
+     - +33.5 ps
+     - +19.1 ps
+     - +29.8 ps
+     - +28.9 ps (flow's view)
+   * - hold slack, FF
+     - +6.3 ps
+     - +7.3 ps
+     - +8.6 ps
+     - +8.4 ps
+     - +2.0 ps (flow's view)
+   * - power in the peak window
+     - 28.03 mW
+     - 27.78 mW
+     - 136.97 mW
+     - 135.64 mW
+     -
+   * - IR drop
+     - 0.396%
+     - 0.399%
+     - 1.157%
+     - 1.146%
+     -
+   * - wire length
+     - 166,560 um
+     - 163,939 um
+     - 254,433 um
+     - 252,440 um
+     -
+
+Build B's slice gave SIGNOFF PASS (``signoff run ... --record``, 27 checks,
+the record written to runs/signoff.csv), with clock pin slew 24.6 ps and
+port skew 18.8 ps. Build A's top failed sign-off only on the levels and
+record checks, since A's slice had not been recorded. Build B's top failed
+the clocks check: two clock pins of the core reset synchronizer
+(``u_core_reset.stage1``) reached 65.4 ps of slew at TT against 60 ps. Its
+hold after the ECO reads +2.0 ps in the flow's own report, on a scan hop
+from ``u_pixel_pipe.edge_data[34]`` into ``u_stream.return_data[40]``
+(capture 318.4 ps, launch 210.2 ps at FF). That endpoint read more than
+10 ps before the ECO, and the ECO's rerouting of 203 nets moved the
+streamer's late leaf. The ECO stage now runs further rounds on its own
+database while an endpoint reads under the target after rerouting. One
+such round, run by hand on B's top, found 10 endpoints under 10 ps and put
+a delay cell on each; it was not carried through final and sign-off.
+
+Build B's own checks (``make -k checks``) that had finished: flat timing
+setup +23.6 ps and hold +2.0 ps (the same scan hop) over ten mode and
+corner runs, flat skew 97.8 ps at SS against the 100 ps limit (89.5 ps in
+release 1.1), idle power 9.0% (5.841 mW against 64.618 mW), chains within
+0.05%, SLVT 9.5% (slice) and 4.3% (top), slice utilization 53.0%. The flat
+skew has come close to its limit and is watched in the next build.
+
+Not run
+-------
+
+- A clean build of a commit at either level, and the two-build repeat
+  check. Two runs of single stages repeated (above), and the check itself,
+  ``make check-repeat``, was seen to fail on two stages that differ.
+- ``--release`` at either level, the top's record on build B, and the
+  view, spare and netlist checks on build B, which had not finished when
+  this record was written.
+- The cause of build B's slow clock pins at the top.
+- The top's crossings between clock branches were not restitched by
+  branch, and no lockup latch was added between branches, since the delay
+  cells and the ECO brought the scan class under its target without it.

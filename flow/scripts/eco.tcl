@@ -30,7 +30,8 @@ set threshold [expr {0.9 * $slew_limit}]
 set block_cells {stats_slice}
 set block_threshold 200.0
 set buffer_cell BUFx6f_ASAP7_75t_SL
-set routed $::env(RESULTS)/5_2_route.odb
+# A later round starts from the round before's database (eco_stage.sh).
+set routed $::env(RESULTS)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
 set output $::env(RESULTS)/5_3_eco.odb
 
 # Extraction rewrites the wires of the database that it reads, so it runs in
@@ -379,6 +380,10 @@ foreach name $hold_pins {
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
+# Rerouting moves neighbouring wires too, so an endpoint that the round did
+# not touch can fall under the target; eco_stage.sh then runs another round.
+puts "eco: [llength [short_endpoints $hold_target]] endpoints under $hold_target ps after routing"
 if {$worst > $slew_limit} {
   error "eco: $where still at $worst ps"
 }

@@ -10,7 +10,8 @@ proc hold_cells_snapshot {} {
 # Only inserted cells are listed. A cell that the repair resized keeps its
 # name and is left out, and one that it removed is not in the database. The
 # first record of a session starts the stage's list afresh, so that a stage
-# run again leaves no stale entries.
+# run again leaves no stale entries, unless HOLD_CELLS_APPEND is set for a
+# later round of the same stage.
 proc hold_cells_record {stage command} {
   if {![array exists ::hold_cells_before]} {
     error "hold_cells_record: no snapshot was taken before $command"
@@ -24,7 +25,7 @@ proc hold_cells_record {stage command} {
   unset ::hold_cells_before
 
   set path $::env(RESULTS)/${stage}_hold_cells.txt
-  set access [expr {[info exists ::hold_cells_lists($path)] ? "a" : "w"}]
+  set access [expr {[info exists ::hold_cells_lists($path)] || [info exists ::env(HOLD_CELLS_APPEND)] ? "a" : "w"}]
   if {[catch {
     set handle [open $path $access]
     puts $handle "stage\t$stage"
