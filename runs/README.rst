@@ -339,10 +339,10 @@ in the RTL (the equivalence and RTL reports). The runs of
      - slice 14,734 um2 die, 280 spares; top 4,587 um2 of cells, 616 spares
    * - `hold_eleventh <hold_eleventh.rst>`_, development build B of 705bbd0
      - both
-     - hold repair at 10 ps with delay cells and the hold ECO: 508 hold cells in the slice, 1,658 at the top (2,737 and 6,665 in 1.1); slice SIGNOFF PASS with --record; top fails the clocks check (65.4 ps at two reset-synchronizer clock pins at TT); flat skew 97.8 ps
-     - slice +33.5, top +28.9 (flow's view); flat +23.6
+     - hold repair at 10 ps with delay cells and the hold ECO: 508 hold cells in the slice, 1,658 at the top (2,737 and 6,665 in 1.1); slice SIGNOFF PASS with --record; top fails the clocks check (65.4 ps at two reset-synchronizer clock pins at TT) and the levels check; flat skew 97.8 ps
+     - slice +33.5, top +17.3; flat +23.6
      - 0
-     - slice +7.3, top +2.0 (FF, flow's view); flat +2.0
+     - slice +7.3, top +2.0 (FF); flat +2.0
      - 0
      - 0
      - slice 3,405 um2 of cells; top 29,462 placed cells

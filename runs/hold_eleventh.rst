@@ -210,13 +210,13 @@ neither is a clean build of a commit.
      - +33.5 ps
      - +19.1 ps
      - +29.8 ps
-     - +28.9 ps (flow's view)
+     - +17.3 ps
    * - hold slack, FF
      - +6.3 ps
      - +7.3 ps
      - +8.6 ps
      - +8.4 ps
-     - +2.0 ps (flow's view)
+     - +2.0 ps
    * - power in the peak window
      - 28.03 mW
      - 27.78 mW
@@ -239,10 +239,12 @@ neither is a clean build of a commit.
 Build B's slice gave SIGNOFF PASS (``signoff run ... --record``, 27 checks,
 the record written to runs/signoff.csv), with clock pin slew 24.6 ps and
 port skew 18.8 ps. Build A's top failed sign-off only on the levels and
-record checks, since A's slice had not been recorded. Build B's top failed
-the clocks check: two clock pins of the core reset synchronizer
+record checks, since A's slice had not been recorded. Build B's top (``--record``) failed
+the levels check, which found no run of the slice's own that had judged its
+GDS, so its power and IR figures leave the slices out and are not given
+here, and it failed the clocks check: two clock pins of the core reset synchronizer
 (``u_core_reset.stage1``) reached 65.4 ps of slew at TT against 60 ps. Its
-hold after the ECO reads +2.0 ps in the flow's own report, on a scan hop
+setup slack is +17.3 ps and its hold +2.0 ps, on a scan hop
 from ``u_pixel_pipe.edge_data[34]`` into ``u_stream.return_data[40]``
 (capture 318.4 ps, launch 210.2 ps at FF). That endpoint read more than
 10 ps before the ECO, and the ECO's rerouting of 203 nets moved the
