@@ -159,8 +159,8 @@ still timed but carry nothing of use.
      - ``test_mode`` = 0, ``scan_en`` = 0, a BIST run going
      - TAP
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
-     - ``scan_in``, ``scan_out``
+     - ``test_mode`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
+     - ``scan_en``, ``scan_in``, ``scan_out``
    * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` = 1, ``ring_rst_n`` = 1
      - functional ports, driven and observed by the tester
@@ -307,8 +307,10 @@ A pattern is applied as follows.
 #. Set ``scan_en`` to 1 and shift at 100 MHz, with ``clk`` and ``ring_clk``
    pulsed together, for the length of the chains.
 #. Set ``scan_en`` to 0 and allow it one shift period to settle. The paths
-   from ``test_mode`` and ``scan_en`` are timed at 10 ns, since they never
-   change within an at-speed cycle.
+   from ``scan_en`` to the scan flops and to the reset flops' scan muxes are
+   timed at 10 ns in the ``shift`` constraints, setup and hold at SS and FF,
+   since ``scan_en`` never changes within an at-speed cycle. ``test_mode`` is
+   held by case analysis in every mode, so sign-off does not time its paths.
 #. Launch and capture with two pulses of ``clk`` at 943.4 ps (launch off
    capture). ``ring_clk`` is timed at 4 ns in this mode.
 #. Set ``scan_en`` to 1 and shift the response out while the next pattern

@@ -99,9 +99,9 @@ Interface document, section Resets.
      - all at functional rate
      - mission mode
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
+     - ``test_mode`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
      - ``clk`` and ``ring_clk`` at 10 ns
-     - scan shift and lockup latches
+     - scan shift, lockup latches and the scan enable
    * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` = 1, ``ring_rst_n`` = 1
      - functional rate

@@ -32,8 +32,9 @@ sdc = ["flow/sdc/stats_top_tap.sdc"]
 
 # Drivers and loads of every port, and the budgets that the specification
 # leaves to us: test pins at 40% of the core period, TAP pins at 40% of TCK
-# Scan outputs leave through slice 3's lockup latches in the low half of the
-# cycle, so the tester gets that half less 350 ps.
+# Each chain ends on the top's own lockup latch at its scan_out port, so the
+# scan outputs leave in the low half of the cycle and the tester gets that
+# half less 350 ps.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.377]

@@ -127,8 +127,9 @@ foreach name $south_east {
   set x [expr {$x + $pin_pitch}]
 }
 
-# Scan outputs under slice 3's own, since they leave half a cycle after the
-# launch through the slice's lockup latches.
+# Scan outputs below slice 3's scan outputs, where the chains leave the
+# slices. Each chain ends on the top's own lockup latch at its port, so the
+# data leaves half a cycle after the launch.
 set last_slice [$block findInst [lindex $slices end]]
 set slice_pin [[[$last_slice getMaster] findMTerm "scan_out\[0\]"] getBBox]
 set x [expr {([[$last_slice getBBox] xMin] + [$slice_pin xMin]) / double($dbu)}]
