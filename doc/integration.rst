@@ -195,6 +195,11 @@ Clocks
      - 20 ns (50 MHz)
      - 20 ns
 
+Each clock may run below the rate in the table, in any ratio to the others,
+as long as a ``tck`` period stays longer than a ``clk`` period, because the
+BIST start request lasts one TCK period and ``clk`` must sample it. The
+12-cycle bound on a ring access holds with ``clk`` at its rated frequency.
+
 Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every
 mode, and timing carries 5% on-chip variation (10% on the SRAMs). Every
 crossing between the clocks goes through a two-flop synchronizer or a

@@ -134,8 +134,9 @@ row 0 whatever came before it.
 The engine never stalls a stream outside reset: every slice takes one sample a
 cycle on each stream. The front end may hold ``tvalid`` low at any time, and
 the four streams need not be aligned to the cycle. They must carry the same
-frame structure, with every stream's ``tuser`` for frame F arriving before
-any stream's ``tuser`` for frame F+1, because configuration loaded at a frame
+frames (the strips may differ in width, and in rows after the last zone
+band), with every stream's ``tuser`` for frame F arriving before any
+stream's ``tuser`` for frame F+1, because configuration loaded at a frame
 start is shared by all slices.
 
 Zones
@@ -153,8 +154,9 @@ as zero. Samples before the first ``tuser`` after reset are not counted.
 A frame ends with the last sample of row ``8 * ZONE_HEIGHT - 1`` (the end of
 the eighth zone band). Once the last zone's store write has drained, the
 slice raises ``frame_done``. The front end must leave at least 64 cycles
-between that sample and the next ``tuser`` on any stream, or the next frame
-may be skipped (see `Frame recording`_).
+between that sample and the next ``tuser`` on any stream (a ``tuser`` in the
+64th cycle after it is in time), or the next frame may be skipped (see
+`Frame recording`_).
 
 Colour and luma
 ~~~~~~~~~~~~~~~
@@ -216,11 +218,15 @@ counted in ``SKIP_COUNT``. Its samples are still accepted.
 If a slice sees ``tuser`` before the last sample of a recorded frame's eighth
 zone band (the sensor restarted, or the frame was shorter), it raises
 ``frame_abort`` for that frame and stops writing. The top then drops the
-frame in all four slices: it is counted in ``ABORT_COUNT``, is not streamed,
-and its copy is swept (its 256 histogram words are read and cleared, with
-the read data discarded) before the copy is free again. The next frame is
-always skipped in this case, since the aborted frame had not ended when it
-was decided.
+frame in all four slices, so it is not streamed. It is counted in
+``ABORT_COUNT`` once every slice has ended the frame, which with a lagging
+stream can be long after the first ``frame_abort``, and its copy is then
+swept (its 256 histogram words are read and cleared, with the read data
+discarded) before the copy is free again. The sweep takes 256 cycles, not
+counting those in which the streamer issues a read for a statistics packet,
+and the copy is free about ten cycles after it. The next frame is always
+skipped in this case, since the aborted frame had not ended when it was
+decided.
 
 A finished copy (``frame_done`` from all four slices) is streamed whole, and
 is free again after its last read. While it waits, later frames are recorded
@@ -237,11 +243,12 @@ Phase detect
 ``pd_tuser`` starts a phase-detect frame at window 0. Each 1,024 beats of
 ``pd_tdata`` form one row pair (window) of 1,024 left and 1,024 right
 samples. A frame has ``PD_WINDOWS`` windows (1 to 128), sampled at its
-``pd_tuser``. Beats after the last window of a frame, and a frame that starts
-while ``CONTROL[1]`` (autofocus enable) is 0, are accepted and discarded.
-With autofocus off ``pd_tready`` is high outside reset, except while both
-row-buffer pairs still hold rows of an earlier frame. A ``PD_WINDOWS`` of 0
-keeps no window and values above 128 count as 128.
+``pd_tuser``. Beats before the first ``pd_tuser`` after reset, beats after
+the last window of a frame, and a frame that starts while ``CONTROL[1]``
+(autofocus enable) is 0 are accepted and discarded. With autofocus off
+``pd_tready`` is high outside reset, except while both row-buffer pairs still
+hold rows of an earlier frame. A frame with a ``PD_WINDOWS`` of 0 keeps no
+window and sends no packet, and values above 128 count as 128.
 
 For each window, with left samples ``L`` and right samples ``R``, shift index
 ``s`` (0 to 63) stands for a displacement of ``s - 32`` samples::
@@ -274,9 +281,11 @@ Result word (32 bits), one per window:
    * - 31:18
      - ``SAD[m] >> 8``
 
-Results are kept in one 256 x 32 store, whose address bit 7 is the
-phase-detect frame's parity (frames processed since reset alternate between
-halves) and bits 6:0 the window. A half is finished when ``PD_WINDOWS``
+Results are kept in one 256 x 32 store, whose address bit 7 selects the
+frame's half and bits 6:0 the window. Frames that start with autofocus on
+take the two halves in turn, those with a ``PD_WINDOWS`` of 0 included, and
+the first after reset takes half 0. A frame that starts with autofocus off
+takes no turn. A half is finished when ``PD_WINDOWS``
 results of its frame have been written, and is then streamed. The fit does
 not write the first result of a frame into a half that has not been streamed
 yet; it waits, the correlator and row buffers fill, and ``pd_tready`` falls.
@@ -295,7 +304,9 @@ Statistics stream
 
 The engine sends two kinds of packet, whole and one at a time, in the order in
 which they became ready (statistics first if both became ready in one cycle).
-``st_tuser`` marks the header beat and ``st_tlast`` the last beat.
+``st_tuser`` marks the header beat and ``st_tlast`` the last beat. The
+streamer starts a packet when it puts the header into its 16-beat output
+queue, which may still hold the last beats of the packet before.
 
 Statistics packet, 2,049 beats:
 
@@ -306,7 +317,7 @@ Statistics packet, 2,049 beats:
      - content
    * - 0
      - header: bits 63:56 = 0x53, 55:40 frame number, 39:32 = 0, 31:16
-       ``SKIP_COUNT`` at send time, 15:0 = 0
+       ``SKIP_COUNT`` when the streamer starts the packet, 15:0 = 0
    * - 1 + 512 k + a
      - slice k (0 to 3), readout address a (0 to 511), see `Slice readout`_
 
@@ -322,7 +333,8 @@ Autofocus packet, ``1 + ceil(W / 2)`` beats for ``W`` windows:
      - content
    * - 0
      - header: bits 63:56 = 0x41, 55:40 phase-detect frame number, 39:32 = 0,
-       31:16 ``PD_DROP_COUNT`` at send time, 15:8 = 0, 7:0 ``W``
+       31:16 ``PD_DROP_COUNT`` when the streamer starts the packet, 15:8 = 0,
+       7:0 ``W``
    * - 1 + j
      - result of window 2j in bits 31:0 and of window 2j+1 in bits 63:32
        (zero where ``W`` is odd and 2j+1 = ``W``)
@@ -380,8 +392,9 @@ band writes its sums without adding the stored word.
 Register ring
 -------------
 
-The ring carries messages of two words on ``ring_clk``. ``ring_in_last`` marks
-the second word. The ring master must leave at least two idle cycles between
+The ring carries messages of two words, which are on consecutive
+``ring_clk`` cycles, and the node keeps them so. ``ring_in_last`` marks the
+second word. The ring master must leave at least two idle cycles between
 the messages that it sends. A node takes messages back to back, so the gaps
 may close where a node inserts a response.
 
@@ -420,11 +433,14 @@ header is rewritten and its own data word passes on. A response to a
 performed access is sent from ``ring_out`` in the first gap between forwarded
 messages.
 
-One access may be outstanding. The node answers a request that arrives while
-another is outstanding with status busy, and does not perform it. While
-``rst_n`` is asserted, a request is answered with status reset and not
-performed. If ``rst_n`` is asserted while an access is outstanding, that
-access is answered with status reset and is never performed after the
+One access may be outstanding. An access is outstanding until the
+``ring_clk`` edge that sends its response's first word, and a request whose
+first word is sampled at ``ring_in`` on that edge or before is answered with
+status busy and not performed. While ``rst_n`` is asserted, a request is answered with
+status reset and not performed. If ``rst_n`` is asserted while an access is
+outstanding, that access is answered with status reset and its request's
+data word, unless the core's answer had already reached the node, which then
+sends that answer as usual. Either way the access is not performed after the
 reset ends, so a register that it would have written holds its reset value.
 In all of these the node goes on forwarding other messages.
 
@@ -432,10 +448,10 @@ Forwarding latency is two ring cycles while the node is idle, and at most
 three while it sends a response. An access takes at most 12 ring cycles from
 the request's first word in to the response's first word out, when no
 forwarded traffic is in the way. A second word that arrives without a first
-is dropped. ``ring_rst_n`` clears the node: messages in
-it are lost, an outstanding access is never answered, and no input is taken
-until the reset has been released. Registers are in the core domain and keep
-their values through a ring reset.
+is dropped. ``ring_rst_n`` clears the node. Messages in it are lost, an
+outstanding access is never answered and may or may not have been
+performed, and no input is taken until the reset has been released.
+Registers are in the core domain and keep their values through a ring reset.
 
 
 Registers
@@ -443,9 +459,10 @@ Registers
 
 All registers are 32 bits at word-aligned byte addresses. A read of an address
 that is not listed, or a write to one, is answered with status bad address.
-Writes to read-only registers are ignored and answered as done. Configuration
-reads return the last value written, not the value in use. Reset values are
-0 unless given.
+Writes to read-only registers are ignored and answered as done. Reads of
+``CONTROL``, ``PD_WINDOWS`` and the shadowed registers return the fields of
+the last value written, with 0 in the other bits, not the value in use.
+Reset values are 0 unless given.
 
 The revision in ``ID`` and the version in ``IDCODE`` are the same four bits.
 They come from tie cells that a metal-only change can reconnect, so both
@@ -472,14 +489,18 @@ section Metal-only changes).
    * - 0x08
      - ``COMMIT``
      - RW
-     - write any value to load shadowed registers at the next frame start;
-       reads bit 0 = load pending
+     - write any value to load shadowed registers at the next frame start.
+       Reads give load pending in bit 0 and 0 in bits 31:1.
    * - 0x0C
      - ``STATUS``
      - RO
      - bit 0 load pending, bit 1 copy 0 finished, bit 2 copy 1 finished,
        bit 3 statistics packet being sent, bit 4 results half 0 finished,
-       bit 5 results half 1 finished, bit 6 slices ready
+       bit 5 results half 1 finished, bit 6 slices ready. Bit 3 is set from
+       the cycle in which the streamer starts a statistics packet until its
+       last beat is taken. Bits 1, 2, 4 and 5 fall once the streamer has read
+       their copy or half into its 16-beat output queue, which can be before
+       the packet's header has left.
    * - 0x10
      - ``ZONE``
      - RW, shadowed
@@ -571,8 +592,10 @@ A BIST run tests every macro with March C- at core speed: up (w0); up (r0,
 w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0), with every data bit
 equal. The run clears the fail bits when it starts, sets done at its end, and
 leaves the macros' contents undefined, so the engine must be reset before
-mission use. A start while a run is going is ignored. A core reset ends a run
-and clears done and fail.
+mission use. Traffic on the streams and the ring during a run does not
+change its result, because every collar takes all the ports of its macro. A
+start while a run is going is ignored. A core reset ends a run and clears
+done and fail.
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +685,10 @@ Meeting points
      - ignored
    * - BIST start while a statistics packet is being sent, or a frame during
        a run
-     - the rest of that packet, and any frame recorded during the run, carry
-       undefined data; the core is reset after the run
+     - the rest of that packet, and the packets of frames and phase-detect
+       frames taken during the run, carry undefined data but keep their
+       length, ``st_tuser`` and ``st_tlast``. An autofocus packet's data
+       waits for the end of the run. The core must be reset after the run.
    * - ``st_tready`` low across frame starts
      - the waiting packet is sent whole; frames that find no free copy are
        skipped

@@ -443,14 +443,19 @@ A lockup latch passes its bit on the falling edge, so scan data crosses
 between slices, and from slice 3 into the top, in the low half of the cycle.
 The slice's scan budgets count from that edge. It keeps 200 ps after the edge
 for its latch, port buffer and wire to ``scan_out``, and gives the neighbour's
-latch and the wire 150 ps into its ``scan_in``. Hold then has half a cycle
-in hand, so the slice needs no delay cells on its scan inputs. Slice 0 is fed
-from the tester at ``scan_in``, and the top pads that path against the
-slice's hold arc, measured from the slice's real clock arrival. At the top's
-``scan_out`` ports the tester gets the half cycle less 350 ps. The same
-budgets hold in every mode, so the scan paths need no exception. Clock gates
-take ``test_mode`` on their test enable. Scan ports are declared in the RTL,
-with the top's ``scan_out`` tied low until stitching.
+latch and the wire 150 ps into its ``scan_in``. Slice 0 is fed from the
+tester at ``scan_in``, so the slice keeps the minimum delay of its scan
+inputs at the rising edge, as for every input, and those inputs carry hold
+delay cells. The top times the tester's path against the slice's hold arc,
+measured from the slice's real clock arrival. At the top's ``scan_out``
+ports the tester gets the half cycle less 350 ps. The same budgets hold in
+every mode. The top's ``func``, ``capture``, ``bist`` and ``tap``
+constraints carry a setup false path through the slices' scan pins into
+``clk``, which is sound because ``scan_en`` is 0 there and a scan flop then
+takes D. Hold stays timed on those paths, and the session that writes the
+top's timing view leaves ``scan_en`` free and times them at the core period.
+Clock gates take ``test_mode`` on their test enable. Scan ports are
+declared in the RTL, with the top's ``scan_out`` tied low until stitching.
 
 The BIST controller runs March C- on all 29 macros together, one operation a
 cycle over addresses 0 to 255 (each macro ignores addresses beyond its depth).
