@@ -5,7 +5,7 @@
 // tags are delayed by the filter pipeline so that the zone store sees a
 // sample, its energies and its zone crossing together. After the last sample
 // of a row the window shifts on its own until that row has reached the
-// centre, so a row's last zone is written without waiting for the next row.
+// centre, so a row's last zone is written without waiting for later samples.
 module slice_zone (
   input  logic               clk,
   input  logic               rst_n,
@@ -108,9 +108,9 @@ module slice_zone (
   logic [8:0]  tag_band_first;
   logic [8:0]  tag_copy;
   logic [1:0]  tag_colour [9];
-  logic        row_ended;
-  logic        line_drain;
+  logic [7:0]  line_tail;
   logic        line_shift;
+  logic [16:0] tap_shift;
   logic        centre_new;
   logic        centre_energy_valid;
 
@@ -253,31 +253,41 @@ module slice_zone (
   end
 
   // Window line
-  // The line also shifts without a sample while the row that ended last is
-  // still short of the centre. A bubble enters only ahead of the next row, so
-  // every window that the filters count holds 17 adjacent samples.
-  assign line_drain = !z_valid && row_ended && |tag_valid[7:0];
-  assign line_shift = z_valid || line_drain;
+  // Bit n of line_tail is set while the last sample of the row that ended
+  // last is at position n or nearer the input. From that sample on, the line
+  // shifts without a sample until it reaches the centre, while samples of
+  // the next row hold behind it, so a row's last zone is written whatever
+  // the stream sends next. A position that shifts while the one before it
+  // holds takes a bubble. Bubbles thus enter only between rows, and every
+  // window that the filters count holds 17 adjacent samples.
+  assign line_shift = z_valid || line_tail[7];
+  assign tap_shift = {{9{line_shift}}, {8{z_valid}} | line_tail};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_ended <= 1'b0;
-    end else if (z_valid) begin
-      row_ended <= z_last;
+      line_tail <= '0;
+    end else if (z_last) begin
+      line_tail <= '1;
+    end else begin
+      line_tail <= {line_tail[6:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_shift) begin
+    if (tap_shift[0]) begin
       taps[0] <= z_sample;
       tag_zone[0] <= z_zone;
       tag_band_first[0] <= z_band_first;
       tag_copy[0] <= z_copy;
       tag_colour[0] <= z_colour;
-      for (int index = 1; index < 17; index++) begin
+    end
+    for (int index = 1; index < 17; index++) begin
+      if (tap_shift[index]) begin
         taps[index] <= taps[index-1];
       end
-      for (int index = 1; index < 9; index++) begin
+    end
+    for (int index = 1; index < 9; index++) begin
+      if (tap_shift[index]) begin
         tag_zone[index] <= tag_zone[index-1];
         tag_band_first[index] <= tag_band_first[index-1];
         tag_copy[index] <= tag_copy[index-1];
@@ -299,12 +309,23 @@ module slice_zone (
     end else begin
       centre_new <= line_shift;
       window_start <= z_valid && z_first;
+      if (tap_shift[0]) begin
+        tag_valid[0] <= z_valid;
+        tag_first[0] <= z_first;
+        tag_count[0] <= z_count;
+        tag_zone_last[0] <= z_zone_last;
+        tag_frame_end[0] <= z_frame_end;
+      end
+      for (int index = 1; index < 9; index++) begin
+        if (tap_shift[index]) begin
+          tag_valid[index] <= tag_valid[index-1] && tap_shift[index-1];
+          tag_first[index] <= tag_first[index-1];
+          tag_count[index] <= tag_count[index-1];
+          tag_zone_last[index] <= tag_zone_last[index-1];
+          tag_frame_end[index] <= tag_frame_end[index-1];
+        end
+      end
       if (line_shift) begin
-        tag_valid <= {tag_valid[7:0], z_valid};
-        tag_first <= {tag_first[7:0], z_first};
-        tag_count <= {tag_count[7:0], z_count};
-        tag_zone_last <= {tag_zone_last[7:0], z_zone_last};
-        tag_frame_end <= {tag_frame_end[7:0], z_frame_end};
         centre_energy_valid <= z_valid && z_wide;
       end
     end
@@ -320,9 +341,9 @@ module slice_zone (
   assign centre_sample = taps[8];
   assign centre_colour = tag_colour[8];
   assign centre_first = centre_new && tag_valid[8] && tag_first[8];
-  assign centre_count = centre_new && tag_count[8];
-  assign centre_zone_last = centre_new && tag_zone_last[8];
-  assign centre_frame_end = centre_new && tag_frame_end[8];
+  assign centre_count = centre_new && tag_valid[8] && tag_count[8];
+  assign centre_zone_last = centre_new && tag_valid[8] && tag_zone_last[8];
+  assign centre_frame_end = centre_new && tag_valid[8] && tag_frame_end[8];
 
   // Tag delay to the filter latency
   always_ff @(posedge clk or negedge rst_n) begin
