@@ -136,8 +136,11 @@ netlists and SPEF of the hand-off.
      - ``scan_out[7:0]``
      - half the period less 350 ps (4,650 ps in shift, 121.7 ps at speed)
    * - resets (own domain)
-     - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - ``rst_n``, ``ring_rst_n``
      - asserted asynchronously, port to synchronizer within 943.4 ps
+   * - TAP reset (``tck``)
+     - ``trst_n``
+     - asserted asynchronously, port to every TAP flop within 10 ns
 
 Each mode has its own constraint file and is timed at SS and FF at sign-off.
 The table gives the ports that carry traffic in each mode. The others are
@@ -229,11 +232,12 @@ each corner. The chip's tree should balance the engine's ``clk`` to it.
 Resets
 ------
 
-Each domain has its own active-low reset. A reset asserts at once and is
-released through a two-stage ``reset_sync`` in its domain, so the logic
-behind a port leaves reset on the second rising edge of its clock after the
-port rises. The slices take the top's synchronized core reset and
-synchronize it again. The resets may be released in any order.
+Each domain has its own active-low reset, which asserts at once. ``rst_n``
+and ``ring_rst_n`` are released through a two-stage ``reset_sync`` in their
+domain, so the logic behind a port leaves reset on the second rising edge of
+its clock after the port rises. The slices take the top's synchronized core
+reset and synchronize it again. ``trst_n`` resets the TAP's flops directly,
+as IEEE 1149.1 has it. The resets may be released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +258,7 @@ synchronize it again. The resets may be released in any order.
      - a message may start on the third ``ring_clk`` edge
    * - ``trst_n``
      - The TAP alone. A BIST run goes on and can be read afterwards.
-     - ``tms`` must be 1 on the first two ``tck`` edges
+     - the TAP follows ``tms`` from the first ``tck`` edge
 
 At power-up all three resets are asserted, and ``rst_n`` and ``ring_rst_n``
 are released once ``clk`` and ``ring_clk`` run. In mission mode ``trst_n``

@@ -619,15 +619,19 @@ done and fail.
 Resets
 ------
 
-Each clock domain has its own reset and can be reset alone. A reset asserts
-at once and is released through a two-stage synchronizer in its domain, so
-the logic behind a port leaves reset on the second rising edge of its clock
-after the reset port rises. No port takes a transfer before the third edge.
-The pixel and phase-detect ports show when they take the first one on their
-ready signals (the phase-detect port on the fourth edge). The ring has no ready, so a ring message must not start before
-the third ``ring_clk`` edge after ``ring_rst_n`` rises, and ``tms`` must be 1
-on the first two ``tck`` edges after ``trst_n`` rises, which keeps the TAP in
-Test-Logic-Reset until it can see ``tms``.
+Each clock domain has its own reset and can be reset alone. Every reset
+asserts at once. ``rst_n`` and ``ring_rst_n`` are released through a
+two-stage synchronizer in their domain, so the logic behind a port leaves
+reset on the second rising edge of its clock after the reset port rises. No
+port takes a transfer before the third edge. The pixel and phase-detect
+ports show when they take the first one on their ready signals (the
+phase-detect port on the fourth edge). The ring has no ready, so a ring
+message must not start before the third ``ring_clk`` edge after
+``ring_rst_n`` rises.
+
+``trst_n`` resets the TAP directly, as IEEE 1149.1 has it. ``tms`` must be 1
+while ``trst_n`` changes, and ``tck`` may run or be stopped. From the first
+rising edge of ``tck`` after ``trst_n`` rises, the TAP follows ``tms``.
 
 .. list-table::
    :header-rows: 1

@@ -79,12 +79,16 @@ variation early and late, with 10% on the macros, whose views are typical
 only.
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``,
-``trst_n``). A reset asserts at once and is released through a two-stage
-``reset_sync`` in its domain. The slice takes the top's synchronized core
-reset on its ``rst_n`` and synchronizes it again. In ``test_mode`` each reset
-synchronizer's output is replaced by its raw reset port, so that the chains
-never reset themselves, and ``shift`` and ``capture`` hold ``rst_n`` and
-``ring_rst_n`` at 1. What a reset of one domain alone does is given in the
+``trst_n``), which asserts at once. The core and ring resets are released
+through a two-stage ``reset_sync`` in their domain. The slice takes the top's
+synchronized core reset on its ``rst_n`` and synchronizes it again. In
+``test_mode`` each reset synchronizer's output is replaced by its raw reset
+port, so that the chains never reset themselves, and ``shift`` and
+``capture`` hold ``rst_n`` and ``ring_rst_n`` at 1. ``trst_n`` resets the
+TAP's flops directly in every mode, as IEEE 1149.1 has it, so that the TAP
+follows ``tms`` from the first ``tck`` edge after the release. ``tms`` is 1
+while ``trst_n`` changes, so an edge near the release leaves the TAP in
+Test-Logic-Reset. What a reset of one domain alone does is given in the
 Interface document, section Resets.
 
 .. list-table::

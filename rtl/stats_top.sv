@@ -67,7 +67,6 @@ module stats_top (
   // Resets
   logic core_rst_n;
   logic ring_rst_sync_n;
-  logic tap_rst_n;
 
   reset_sync u_core_reset (
     .clk      (clk),
@@ -81,13 +80,6 @@ module stats_top (
     .rst_n_in (ring_rst_n),
     .test_mode(test_mode),
     .rst_n_out(ring_rst_sync_n)
-  );
-
-  reset_sync u_tap_reset (
-    .clk      (tck),
-    .rst_n_in (trst_n),
-    .test_mode(test_mode),
-    .rst_n_out(tap_rst_n)
   );
 
   // Root clock gates
@@ -800,9 +792,13 @@ module stats_top (
     .top_bist_done     (pd_bist_done)
   );
 
+  // trst_n resets the TAP without a synchronizer, so that the controller
+  // follows tms from the first tck edge after the release. tms is 1 while
+  // trst_n changes (IEEE 1149.1), so an edge near the release leaves the
+  // controller in Test-Logic-Reset.
   jtag_tap u_tap (
     .tck              (tck),
-    .trst_n           (tap_rst_n),
+    .trst_n           (trst_n),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),

@@ -50,7 +50,7 @@ TDR 0;
 ENDIR IDLE;
 ENDDR IDLE;
 
-! TAP reset, with tms high on the first edges after trst_n rises
+! TAP reset, then Test-Logic-Reset with tms high
 TRST ON;
 RUNTEST RESET 4 TCK;
 TRST OFF;

@@ -179,18 +179,16 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops at the floorplan, and the top's own flops are stitched after placement between slice 3's chain ends and scan_out, which the RTL ties low"
 
-# TAP reset in the test modes. The tester holds the core and ring resets
-# high there, so only trst_n crosses.
+# TAP reset
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the TAP's reset synchronizer hands the raw trst_n to the TAP's flops, which are off the chains, and the tester releases it before any TCK edge"
+reason = "the asynchronous TAP reset of IEEE 1149.1, wired to the TAP's flops without a synchronizer so that the controller follows tms from the first tck edge; tms is 1 while trst_n changes, so an edge near the release leaves the controller in Test-Logic-Reset, and the status synchronizers' first stages settle as synchronizers do"
 
-# Resets
+# Core and ring resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n", "trst_n"]
+from = ["rst_n", "ring_rst_n"]
 reason = "each released through a two-stage reset synchronizer of its domain; the core reset also through one in the ring node"
 
 # Ring request to the register block

@@ -58,10 +58,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period - 350}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Resets. Each is asserted asynchronously and released through a reset
-# synchronizer of its domain, so the release is bounded to one period of the
-# core clock and has no hold check. The input delays only mark the ports as
-# clocked for check_setup.
+# Resets. Each is asserted asynchronously. The core and ring resets are
+# released through a reset synchronizer of their domain, so the release is
+# bounded to one period of the core clock and has no hold check. The input
+# delays only mark the ports as clocked for check_setup.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_input_delay {*}$test_outside 0 [get_ports trst_n]
@@ -69,8 +69,13 @@ set_input_delay {*}$test_outside 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # Ring reset into its synchronizer
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $core_period
-# TAP reset into its synchronizer
-set_max_delay -ignore_clock_latency -from [get_ports trst_n] $core_period
+# TAP reset straight to the TAP's flops. tms is 1 while trst_n changes, so a
+# tck edge near the release leaves the controller in Test-Logic-Reset, and
+# the release needs no recovery or removal relation to tck. It must reach
+# every TAP flop before the first edge that can see tms at 0. tms changes
+# within 8 ns of a rising edge and not before trst_n, so that edge comes at
+# least 12 ns after the release, and we bound the release to 10 ns.
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] 10000
 # Reset release is asynchronous
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
