@@ -623,9 +623,9 @@ Each clock domain has its own reset and can be reset alone. Every reset
 asserts at once. ``rst_n`` and ``ring_rst_n`` are released through a
 two-stage synchronizer in their domain, so the logic behind a port leaves
 reset on the second rising edge of its clock after the reset port rises. No
-port takes a transfer before the third edge. The pixel and phase-detect
-ports show when they take the first one on their ready signals (the
-phase-detect port on the fourth edge). The ring has no ready, so a ring
+port of these domains takes a transfer before the third edge. The pixel and
+phase-detect ports show when they take the first one on their ready signals
+(the phase-detect port on the fourth edge). The ring has no ready, so a ring
 message must not start before the third ``ring_clk`` edge after
 ``ring_rst_n`` rises.
 
