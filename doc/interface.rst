@@ -290,8 +290,11 @@ results of its frame have been written, and is then streamed. The fit does
 not write the first result of a frame into a half that has not been streamed
 yet; it waits, the correlator and row buffers fill, and ``pd_tready`` falls.
 A frame that ends early (a new ``pd_tuser`` before its last window) is never
-finished. Its half is reused by the frame after next, and it is counted in
-``PD_DROP_COUNT`` when that frame writes its first result.
+finished, and its half is reused by the frame after next. It is counted in
+``PD_DROP_COUNT`` one cycle after the beat with the new ``pd_tuser`` is taken,
+whether autofocus is on for the new frame or not. An autofocus header
+therefore carries every drop made by its own frame's ``pd_tuser`` or an
+earlier one.
 
 The steady interval between results of back-to-back row pairs is at most
 4,300 cycles. The engine's 16 correlator lanes take 3,900 cycles a row pair,

@@ -22,7 +22,6 @@ module pd_fit
   input  logic [1:0][7:0]         pair_frame_windows,
   input  logic [1:0]              pair_parity,
   input  logic [1:0][15:0]        pair_frame_number,
-  input  logic [1:0]              pair_drop,
 
   // Results store
   output logic                    result_write,
@@ -35,7 +34,6 @@ module pd_fit
   output logic [1:0][15:0]        half_frame_number,
   input  logic [1:0]              half_sent,
 
-  output logic [15:0]             pd_drop_count,
   output logic                    fit_busy
 );
 
@@ -102,7 +100,6 @@ module pd_fit
   logic [7:0]  tag_frame_windows;
   logic        tag_parity;
   logic [15:0] tag_frame_number;
-  logic        tag_drop;
 
   always_ff @(posedge clk_gated) begin
     if (in_valid & (in_shift == 6'd0)) begin
@@ -110,7 +107,6 @@ module pd_fit
       tag_frame_windows <= pair_frame_windows[read_pair];
       tag_parity <= pair_parity[read_pair];
       tag_frame_number <= pair_frame_number[read_pair];
-      tag_drop <= pair_drop[read_pair];
     end
   end
 
@@ -226,19 +222,15 @@ module pd_fit
     end
   end
 
-  // Finished halves and dropped frames
+  // Finished halves
   logic [1:0] finish_pulse;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       finish_pulse <= 2'b00;
-      pd_drop_count <= 16'd0;
     end else begin
       finish_pulse[0] <= store_fire & last_window & ~tag_parity;
       finish_pulse[1] <= store_fire & last_window & tag_parity;
-      if (store_fire & first_window & tag_drop & (pd_drop_count != 16'hFFFF)) begin
-        pd_drop_count <= pd_drop_count + 16'd1;
-      end
     end
   end
 

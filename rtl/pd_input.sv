@@ -1,8 +1,9 @@
 // Phase-detect input: writes row pairs from pd_* into the two row-buffer pairs.
-// The west-edge register and the frame's autofocus state run on the free clock, so beats of a
-// frame with autofocus off are dropped without waking the gated logic. Kept beats are counted
-// into windows of 1,024 and packed four samples to a word into the pair that the window has
-// claimed, where the pair and its tag stay until the correlator releases them.
+// The west-edge register, the frame's autofocus state and the frame and drop counts run on the
+// free clock, so beats of a frame with autofocus off are discarded without waking the gated
+// logic. Kept beats are counted into windows of 1,024 and packed four samples to a word into the
+// pair that the window has claimed, where the pair and its tag stay until the correlator
+// releases them.
 module pd_input
   import stats_pkg::*;
 (
@@ -22,6 +23,7 @@ module pd_input
   input  logic                  af_enable,
   input  logic [7:0]            pd_windows,
   output logic [31:0]           pd_count,
+  output logic [15:0]           pd_drop_count,
 
   // Row buffers, left and right of a pair written together
   output logic [1:0]            buffer_write,
@@ -35,7 +37,6 @@ module pd_input
   output logic [1:0][7:0]       pair_frame_windows,
   output logic [1:0]            pair_parity,
   output logic [1:0][15:0]      pair_frame_number,
-  output logic [1:0]            pair_drop,
   input  logic                  pair_release,
   input  logic                  read_pair,
 
@@ -93,17 +94,7 @@ module pd_input
   // A kept beat requests the gated clock, so the gated logic below takes it on the next edge.
   assign beat_kept = beat_valid & beat_on;
 
-  // Frame count
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pd_count <= '0;
-    end else if (beat_valid & beat_first) begin
-      pd_count <= pd_count + 32'd1;
-    end
-  end
-
   // Frame and window state
-  logic        frame_active;
   logic        keeping;
   logic        parity;
   logic [7:0]  frame_windows;
@@ -111,7 +102,6 @@ module pd_input
   logic [9:0]  beat_count;
   logic [9:0]  beat_count_next;
   logic [15:0] frame_number;
-  logic [1:0]  early_end;
   logic        write_pair;
   logic [1:0]  claimed;
 
@@ -131,6 +121,25 @@ module pd_input
   assign partial = beat_count != 10'd0;
   assign abandon = start_frame & (beat_windows == 8'd0) & partial;
 
+  // Frame and drop counts
+  // Every pd_tuser ends the frame before it, with autofocus on or off, so keeping is on the free
+  // clock too. A frame still keeping windows at the next pd_tuser is dropped and counted there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pd_count <= '0;
+      keeping <= 1'b0;
+      pd_drop_count <= '0;
+    end else if (beat_valid & beat_first) begin
+      pd_count <= pd_count + 32'd1;
+      keeping <= beat_on & (beat_windows != 8'd0);
+      if (keeping & (pd_drop_count != 16'hFFFF)) begin
+        pd_drop_count <= pd_drop_count + 16'd1;
+      end
+    end else if (window_done) begin
+      keeping <= (window_count + 8'd1) < frame_windows;
+    end
+  end
+
   // A frame that starts with no windows gives up a partly written pair.
   always_comb begin
     beat_count_next = beat_count;
@@ -143,26 +152,17 @@ module pd_input
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      frame_active <= 1'b0;
-      keeping <= 1'b0;
       parity <= 1'b1;
       frame_windows <= 8'd0;
       window_count <= 8'd0;
       beat_count <= 10'd0;
-      early_end <= 2'b00;
       write_pair <= 1'b0;
     end else begin
       if (start_frame) begin
-        if (frame_active) begin
-          early_end[parity] <= keeping;
-        end
-        frame_active <= 1'b1;
-        keeping <= beat_windows != 8'd0;
         parity <= ~parity;
         frame_windows <= beat_windows;
         window_count <= 8'd0;
       end else if (window_done) begin
-        keeping <= (window_count + 8'd1) < frame_windows;
         window_count <= window_count + 8'd1;
       end
 
@@ -187,7 +187,6 @@ module pd_input
       pair_frame_windows[write_pair] <= beat_first ? beat_windows : frame_windows;
       pair_parity[write_pair] <= beat_first ? ~parity : parity;
       pair_frame_number[write_pair] <= beat_first ? pd_count[15:0] : frame_number;
-      pair_drop[write_pair] <= beat_first & early_end[~parity];
     end
   end
 

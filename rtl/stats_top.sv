@@ -481,7 +481,6 @@ module stats_top (
   logic [1:0][7:0]   pd_pair_frame_windows;
   logic [1:0]        pd_pair_parity;
   logic [1:0][15:0]  pd_pair_frame_number;
-  logic [1:0]        pd_pair_drop;
   logic              pd_pair_release;
   logic              pd_read_pair;
   logic [1:0]        pd_left_read;
@@ -511,6 +510,7 @@ module stats_top (
     .af_enable         (af_enable),
     .pd_windows        (pd_windows),
     .pd_count          (pd_count),
+    .pd_drop_count     (pd_drop_count),
     .buffer_write      (pd_buffer_write),
     .buffer_write_addr (pd_buffer_write_addr),
     .left_write_data   (pd_left_write_data),
@@ -520,7 +520,6 @@ module stats_top (
     .pair_frame_windows(pd_pair_frame_windows),
     .pair_parity       (pd_pair_parity),
     .pair_frame_number (pd_pair_frame_number),
-    .pair_drop         (pd_pair_drop),
     .pair_release      (pd_pair_release),
     .read_pair         (pd_read_pair),
     .input_busy        (pd_input_busy)
@@ -635,7 +634,6 @@ module stats_top (
     .pair_frame_windows(pd_pair_frame_windows),
     .pair_parity       (pd_pair_parity),
     .pair_frame_number (pd_pair_frame_number),
-    .pair_drop         (pd_pair_drop),
     .result_write      (pd_result_write),
     .result_write_addr (pd_result_write_addr),
     .result_write_data (pd_result_write_data),
@@ -643,7 +641,6 @@ module stats_top (
     .half_windows      (half_windows),
     .half_frame_number (half_frame_number),
     .half_sent         (half_sent),
-    .pd_drop_count     (pd_drop_count),
     .fit_busy          (pd_fit_busy)
   );
 
