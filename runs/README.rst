@@ -17,7 +17,10 @@ in the RTL (the equivalence and RTL reports). The runs of
 `views_seventh <views_seventh.rst>`_ used that RTL. The runs of
 `spares_eighth <spares_eighth.rst>`_, `release_ninth <release_ninth.rst>`_
 `release_tenth <release_tenth.rst>`_ and `hold_eleventh <hold_eleventh.rst>`_ used the RTL of commit e5aaaab, which adds the revision cells of ``ID`` and
-``IDCODE`` for metal-only changes.
+``IDCODE`` for metal-only changes. The run of
+`repair_twelfth <repair_twelfth.rst>`_ used the RTL of commit 6ba8a68, which
+mends the frame end with ``tvalid`` gaps, the TAP's reset and the
+phase-detect drop count.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +349,12 @@ in the RTL (the equivalence and RTL reports). The runs of
      - 0
      - 0
      - slice 3,405 um2 of cells; top 29,462 placed cells
+   * - `repair_twelfth <repair_twelfth.rst>`_, clean build of 6ba8a68
+     - both
+     - repaired RTL, scan enable timed in shift: slice SIGNOFF PASS with --record, 519 hold cells; top routed with no violations, in its ECO stage when recorded, not signed off
+     - slice +20.9
+     - 0
+     - slice +5.2 (shift, FF)
+     - 0
+     - 0
+     - slice 3,440 um2 of cells, 24,949 placed cells
