@@ -351,7 +351,7 @@ phase-detect drop count.
      - slice 3,405 um2 of cells; top 29,462 placed cells
    * - `repair_twelfth <repair_twelfth.rst>`_, clean build of 6ba8a68
      - both
-     - repaired RTL, scan enable timed in shift: slice SIGNOFF PASS with --record, 519 hold cells; top routed with no violations and through the ECO (1,713 hold cells, ECO view setup +41.0, hold +10.0), not signed off
+     - repaired RTL, scan enable timed in shift: slice SIGNOFF PASS with --record, 519 hold cells; top built to GDS (1,713 hold cells, final report setup +41.0, hold +10.1), sign-off not finished
      - slice +20.9
      - 0
      - slice +5.2 (shift, FF)

@@ -181,8 +181,10 @@ so a second round followed, with a delay cell on each of those three
 (streamer scan hops at 9.2 to 9.5 ps). It left none under 10 ps: hold
 +10.0 ps and setup +41.0 ps in the ECO's view, and 1,713 hold cells from
 the stages' lists (1,658 in development build B, 6,665 in release 1.1).
-The final stage was running when this record was written, and the top's
-sign-off followed it. runs/stats_slice_final.png is the slice of this build.
+The final stage's report, on its own extraction of each corner, gives
+setup +41.0 ps (SS) and hold +10.1 ps (FF). The top's sign-off began once
+the final stage had ended, and had not finished when this record was
+written. runs/stats_slice_final.png is the slice of this build.
 
 Not run
 -------
