@@ -184,7 +184,11 @@ the stages' lists (1,658 in development build B, 6,665 in release 1.1).
 The final stage's report, on its own extraction of each corner, gives
 setup +41.0 ps (SS) and hold +10.1 ps (FF). The top's sign-off began once
 the final stage had ended, and had not finished when this record was
-written. runs/stats_slice_final.png is the slice of this build.
+written: size, structure, design, equivalence, placement, LVS and the
+bench had passed by then. Of the own checks, flat timing over both
+netlists gave setup +20.9 ps and hold +8.0 ps over ten mode and corner
+runs, the flat clock skew 80.3 ps at SS (limit 100 ps, 97.8 ps in build
+B), the top's SLVT share 4.3% and its chains 2,068 to 2,069 cells. runs/stats_slice_final.png is the slice of this build.
 
 Not run
 -------
