@@ -25,7 +25,7 @@ TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/stats_top,.gds .lef .v _pg.v _scan_chains
 	$(foreach corner,$(MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(EXTRACTION_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(TOP_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-slice handoff-top handoff-svf handoff-chains handoff-replay handoff-cases handoff-force
+.PHONY: handoff handoff-slice handoff-top handoff-svf handoff-chains handoff-replay handoff-cases chain-cases handoff-force
 
 handoff: handoff-slice handoff-top handoff-replay
 handoff-slice: $(SLICE_VIEWS)
@@ -195,13 +195,21 @@ CHAIN_CASES = tests/cases/chain_definitions
 FIRST_CELLS = import json, sys; chain = json.load(open(sys.argv[1]))["chains"][0]["cells"]; \
 	print(chain[0]["instance"], chain[-1]["instance"])
 
-handoff-cases: $(HANDOFF_TOP)/stats_top_bist.svf
+handoff-cases: $(HANDOFF_TOP)/stats_top_bist.svf chain-cases
 	mkdir -p $(HANDOFF_WORK)
 	python3 scripts/svf_replay.py --svf tests/cases/handoff_bad_svf/stats_top_bist_flipped.svf \
 		--work $(HANDOFF_WORK)/svf_flipped > /dev/null; test $$? -eq 1
 	python3 scripts/svf_replay.py --svf $< --stuck 3,26,9 --work $(HANDOFF_WORK)/svf_stuck > /dev/null; test $$? -eq 1
 	python3 scripts/svf_replay.py --svf $< --stuck 3,26,9 --fault u_pd_left1.u_ram,26,9 \
 		--work $(HANDOFF_WORK)/svf_stuck_others > /dev/null; test $$? -eq 1
+	@echo "svf_flipped: $$(tail -n 1 $(HANDOFF_WORK)/svf_flipped/report.txt)"
+	@echo "svf_stuck: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck/report.txt)"
+	@echo "svf_stuck_others: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck_others/report.txt)"
+
+# The chain definitions of the synthetic chains, read with the constraints
+# of flow/sdc and with two bad pairs of test constraints
+chain-cases:
+	mkdir -p $(HANDOFF_WORK)
 	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_chains.json \
 		--block-chains $(CHAIN_CASES)/stats_slice_chains.json --out $(HANDOFF_WORK)/chains
 	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_slices_first_chains.json \
@@ -213,7 +221,12 @@ handoff-cases: $(HANDOFF_TOP)/stats_top_bist.svf
 	python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_chains.json \
 		--block-chains $(CHAIN_CASES)/stats_slice_short_chains.json --out $(HANDOFF_WORK)/chains_short \
 		2> $(HANDOFF_WORK)/chains_short.txt; test $$? -eq 1
-	@echo "svf_flipped: $$(tail -n 1 $(HANDOFF_WORK)/svf_flipped/report.txt)"
-	@echo "svf_stuck: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck/report.txt)"
-	@echo "svf_stuck_others: $$(tail -n 1 $(HANDOFF_WORK)/svf_stuck_others/report.txt)"
+	for case in sdc_shift_scan_en_low sdc_capture_scan_en_free; do \
+		python3 scripts/chain_definitions.py --chains $(CHAIN_CASES)/stats_top_chains.json \
+			--block-chains $(CHAIN_CASES)/stats_slice_chains.json --constraints $(CHAIN_CASES)/$$case \
+			--out $(HANDOFF_WORK)/chains_$$case 2> $(HANDOFF_WORK)/chains_$$case.txt; \
+		test $$? -eq 1 || exit 1; \
+	done
 	@echo "chains_short: $$(tail -n 1 $(HANDOFF_WORK)/chains_short.txt)"
+	@echo "chains_sdc_shift_scan_en_low: $$(tail -n 1 $(HANDOFF_WORK)/chains_sdc_shift_scan_en_low.txt)"
+	@echo "chains_sdc_capture_scan_en_free: $$(tail -n 1 $(HANDOFF_WORK)/chains_sdc_capture_scan_en_free.txt)"

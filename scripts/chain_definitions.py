@@ -138,8 +138,16 @@ def test_settings(sdc_dir, design):
         period = re.search(r"^\s*set\s+core_period\s+([\d.]+)\s*$", text, re.M)
         ports = dict((name, int(value)) for value, name in
                      re.findall(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", text, re.M))
+        # The shift constraints leave scan_en free, so that its own paths are
+        # timed at the shift period. The tester holds it at 1 while shifting.
+        if mode == "shift" and "scan_en" not in ports:
+            ports["scan_en"] = 1
         if period is None or not {"test_mode", "scan_en"} <= set(ports):
             raise DefinitionError(f"{path} sets no core_period, test_mode or scan_en")
+        wanted = {"test_mode": 1, "scan_en": 1 if mode == "shift" else 0}
+        for name, value in wanted.items():
+            if ports[name] != value:
+                raise DefinitionError(f"{path} holds {name} at {ports[name]}, where {mode} needs {value}")
         settings[mode] = {"source": str(path), "clk_period_ps": float(period.group(1)), "ports": ports}
     return settings
 
@@ -159,7 +167,8 @@ def text(definition):
     settings = definition["test_settings"]
     names = sorted({name for mode in settings.values() for name in mode["ports"]},
                    key=lambda name: (name not in ("test_mode", "scan_en"), name != "test_mode", name))
-    lines += ["", "Port values held by the tester, as the shift and capture constraints set them:", ""]
+    lines += ["", "Port values held by the tester, as the shift and capture constraints set them. The shift",
+              "constraints leave scan_en free so that its paths are timed, and the tester holds it at 1:", ""]
     lines.append(f"{'mode':<9}{'clk period':>12}  " + "".join(f"{name:<12}" for name in names))
     for mode, values in settings.items():
         lines.append(f"{mode:<9}{values['clk_period_ps']:>9g} ps  "

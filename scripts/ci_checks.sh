@@ -36,6 +36,9 @@ make check-flow-cases
 echo "ci: hold-cell, power-split and repeat checks against deliberately bad inputs"
 make check-hold-cases check-power-cases check-repeat-cases
 
+echo "ci: scan chain definitions of the hand-off against synthetic chains and bad constraints"
+make chain-cases
+
 echo "ci: proof behind the at-speed scan exception"
 make check-scan-select
 
