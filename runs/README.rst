@@ -351,10 +351,10 @@ phase-detect drop count.
      - slice 3,405 um2 of cells; top 29,462 placed cells
    * - `repair_twelfth <repair_twelfth.rst>`_, clean build of 6ba8a68
      - both
-     - repaired RTL, scan enable timed in shift: slice SIGNOFF PASS with --record, 519 hold cells; top built to GDS (1,713 hold cells, final report setup +41.0, hold +10.1), sign-off not finished
-     - slice +20.9
+     - repaired RTL, scan enable timed in shift: SIGNOFF PASS at both levels with --record and --release; 519 hold cells in the slice, 1,713 at the top; own checks pass but for the view check (+5.2 ps against 5 ps)
+     - slice +20.9, top +41.0
      - 0
-     - slice +5.2 (shift, FF)
+     - slice +5.2 (shift, FF), top +10.0 (FF)
      - 0
      - 0
-     - slice 3,440 um2 of cells, 24,949 placed cells
+     - slice 3,440 um2 of cells, 24,949 placed cells; top 4,289 um2, 29,718 placed cells

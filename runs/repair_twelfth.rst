@@ -182,24 +182,144 @@ so a second round followed, with a delay cell on each of those three
 +10.0 ps and setup +41.0 ps in the ECO's view, and 1,713 hold cells from
 the stages' lists (1,658 in development build B, 6,665 in release 1.1).
 The final stage's report, on its own extraction of each corner, gives
-setup +41.0 ps (SS) and hold +10.1 ps (FF). The top's sign-off began once
-the final stage had ended, and had not finished when this record was
-written: size, structure, design, equivalence, placement, LVS and the
-bench had passed by then. Of the own checks, flat timing over both
-netlists gave setup +20.9 ps and hold +8.0 ps over ten mode and corner
-runs, the flat clock skew 80.3 ps at SS (limit 100 ps, 97.8 ps in build
-B), the top's SLVT share 4.3% and its chains 2,068 to 2,069 cells. runs/stats_slice_final.png is the slice of this build.
+setup +41.0 ps (SS) and hold +10.1 ps (FF). runs/stats_slice_final.png and
+runs/stats_top_final.png are the two levels of this build.
+
+Sign-off of the build
+---------------------
+
+Each level was signed off in the clone, first with ``--record``, which
+wrote runs/signoff.csv, and then with ``--release``, which compares the
+record. The clone has no lock to compare, so ``lock`` is not applicable in
+its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - slice ``--record`` (``build/signoff/stats_slice_full``, from 01:55)
+     - SIGNOFF PASS, 27 checks
+   * - slice ``--release`` (``build/signoff/stats_slice_release``, 06:17 to
+       06:56)
+     - SIGNOFF PASS, 28 checks, the record among them
+   * - top ``--record`` (``build/signoff/stats_top_full``, 05:05 to 06:16)
+     - SIGNOFF PASS, 28 checks: setup +41.0 ps (func, SS), hold +10.0 ps
+       (FF), clock pin slew 37.7 ps at TT, skew 73.4 ps, port skew 39.3 ps
+       (limit 47.2), IR 1.151%, 136.19 mW, 0 DRC, LVS passes, mutants 27 of
+       30 (17 of 20 in control logic), lines 99.5%, branches 98.8%
+   * - top ``--release`` (``build/signoff/stats_top_release``, 06:57 to
+       07:55)
+     - SIGNOFF PASS, 29 checks, the record among them
+
+A sign-off run of the top with ``--record`` had started in the session
+before, right after the final stage, and was stopped with that session
+after LVS and the bench had passed. The runs above were started afresh.
+
+The own checks and netlist tests of ``make signoff`` (``make -k checks
+netlist-tests``, 05:05 to 07:46) passed but for two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT, utilization, chains
+     - slice 9.7%, 53.2%, 373 to 374 cells; top 4.3%, 2,068 to 2,069 cells
+   * - flat timing, ten mode and corner runs
+     - setup +20.9 ps, hold +8.0 ps
+   * - flat clock skew
+     - 80.3 ps at SS, 66.1 ps at FF (limit 100 ps)
+   * - idle power
+     - 5.885 mW in blanking against 65.122 mW, 9.0% (limit 15%)
+   * - views against flat timing
+     - FAIL, +5.2 ps against 5 ps (below)
+   * - scan select proof
+     - 24 of 24 scan flops
+   * - spare cells' reach
+     - slice 24.3 um, top 26.4 um (limit 30 um)
+   * - hold cells
+     - slice 519 (65 SRAM inputs, 211 scan, 243 other); top 1,713 (132 SRAM
+       inputs, 1 slice port, 1,101 scan, 479 other)
+   * - power groups
+     - flat top 136.195 mW, hold cells 0.217 mW (0.3% of the standard
+       cells' 64.633 mW), every total within 0.1% of sign-off's
+   * - scan flush, reset check, BIST replay with a stuck bit in each macro
+       type
+     - pass at both levels: 8 chains each, 6 and 11 control outputs known
+       after reset, 108 TDO bits over 405 TCK cycles, each stuck bit
+       reported on its own macro
+   * - hand-off cases
+     - FAIL before the mend below, pass after it
+
+View check
+----------
+
+The view check compares, at every slice pin in the top's context, the slack
+timed with the slices' Liberty views against the slack timed flat. It found
+one pin pair over its 5 ps tolerance::
+
+    slow     scan_in            4473.8      4470.7      153.7      153.5      +5.2      hold u_slice3/scan_in[1]            func     210
+    slow     scan_out           709.1       433.0       509.8      511.3      +5.2      hold u_slice2/scan_out[1]           func     210
+    FAIL view check: 2 findings over 5 ps or in the constraints
+
+Release 1.1 read 4.4 ps at the same pins. The path runs from slice 2's
+lockup latch on chain 1 through its ``BUFx2`` scan output, across the gap,
+into slice 3's first hold buffer and its first scan flop, with 761 ps of
+hold slack. The path reports of both sessions at SS put the difference on
+both sides. The view of slice 2 gives the arrival at ``u_slice3/scan_in[1]``
+2.7 ps later than flat timing (1,049.9 ps against 1,047.2 ps), for a
+28.7 fF load and 151 ps of slew at its pin. The view of slice 3 requires
+the data 2.6 ps earlier than flat timing does: its hold time at 170 ps of
+input slew is 84.2 ps against 85.8 ps on the flat path, and the top's last
+clock buffer reaches the slice's clock pin 0.9 ps earlier with the view's
+pin load than with the slice's real one. Both views are characterized
+at 40 ps on data inputs, and the top's flow leaves the links between
+slices unbuffered. Buffering them in the top's flow would bring both pins
+near the views' characterization, and needs a new top layout, so the miss
+stands in tb/pending.
+
+Chain definitions of the hand-off
+---------------------------------
+
+The scan-enable change left the ``shift`` constraints with no value for
+``scan_en``, and the hand-off's chain definitions took the tester's port
+values from those constraints alone, so ``make handoff`` and the hand-off
+cases stopped::
+
+    FAIL chain definitions: flow/sdc/stats_top_shift.sdc sets no core_period, test_mode or scan_en
+
+CI had not run the chain definitions. They now give ``scan_en`` as 1 in
+shift where the constraints leave it free, and fail where shift holds it at
+0, where capture leaves it free or holds it at 1, or where ``test_mode`` is
+not 1. ``make chain-cases`` runs the synthetic chains with flow/sdc and
+with two bad pairs of constraints in tests/cases, and CI runs it. The
+first command of it failed before the mend and passes after it.
+
+Repeat check
+------------
+
+A second clean clone, of commit 6690629 (which changes only documents and
+records against 6ba8a68), built the slice from 05:03 to 07:42 with the same
+thread counts. Every stage file of the slice is the same in both builds::
+
+    32 of 32 stage files the same
+    SAME
+
+The second build's top was still being laid out when this record was
+written, so the top has not been compared.
+
+Hand-off
+--------
+
+``make handoff handoff-cases`` ran on the build once the chain definitions
+were mended, ending at 08:07, and wrote every view of both levels into
+build/handoff/. The BIST sequence replays on the RTL with all 108 TDO bits
+matching, and each bad case fails as it must.
 
 Not run
 -------
 
-- The top's sign-off of this build, its ``--record`` and every check and
-  netlist test that reads the top (flat timing and skew, views, idle
-  power, the top's SLVT, chains, spares and hold cells, scan shift, BIST
-  through the TAP, the reset check) had not finished when this record was
-  written.
-- ``--release`` at either level, ``make handoff``, and the repeat check of
-  two clean builds.
 - A directed run that reaches the new slice survivor (a frame cut inside a
   row with a ``tvalid`` gap holding a zone's last sample in window
   position 5).
