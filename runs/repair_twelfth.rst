@@ -300,14 +300,15 @@ Repeat check
 ------------
 
 A second clean clone, of commit 6690629 (which changes only documents and
-records against 6ba8a68), built the slice from 05:03 to 07:42 with the same
-thread counts. Every stage file of the slice is the same in both builds::
+records against 6ba8a68), built both levels with the same thread counts:
+the slice from 05:03 to 07:42 and the top from 07:42 to 10:04. ``make
+check-repeat REPEAT_BUILD=...`` then found every stage file of both levels
+the same in the two builds, the GDS and the final databases included::
 
     32 of 32 stage files the same
     SAME
-
-The second build's top was still being laid out when this record was
-written, so the top has not been compared.
+    27 of 27 stage files the same
+    SAME
 
 Hand-off
 --------
