@@ -55,7 +55,9 @@ Top ports
      - in, out
      - west
      - Handshake. ``pd_tready`` is low in core reset and while both row-buffer
-       pairs are full.
+       pairs are full. A pair that a cut frame left one beat short of full
+       counts as full in the cycle after each beat taken, up to and including
+       the first beat of the next frame that starts with autofocus on.
    * - ``pd_tuser``
      - in
      - west
