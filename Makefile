@@ -71,7 +71,7 @@ SPARE_ENV = SPARE_SHARE=0.01 SPARE_REACH=25
 spare_list = $(subst $(eval) ,$(comma),$(foreach cell,$(1),$(cell)_ASAP7_75t_R) SDFHx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R)
 comma = ,
 
-$(SLICE)/3_2_place.odb: $(SLICE)/3_1_global.odb flow/scripts/place.tcl flow/scripts/spares.tcl
+$(SLICE)/3_2_place.odb: $(SLICE)/3_1_global.odb flow/scripts/place.tcl flow/scripts/link_buffers.tcl flow/scripts/spares.tcl
 	$(SLICE_ENV) $(SPARE_ENV) SPARE_CELLS=$(call spare_list,$(SLICE_SPARES)) $(OPENROAD) flow/scripts/place.tcl > $(SLICE)/3_2_place.log 2>&1
 
 $(SLICE)/reports/3_place_%.txt: $(SLICE)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_slice_%.sdc
@@ -182,7 +182,7 @@ TOP_ENV = NETLIST=$(TOP)/1_synth.v RESULTS=$(TOP) LEVEL=stats_top \
 	BLOCK_LIBS="$(SLICE)/stats_slice_CORNER.lib" \
 	SDC_DIR=flow/sdc PLACE_DENSITY=0.60 \
 	TEST_PORTS="test_mode scan_en trst_n" BIST_MODE_PIN="u_mbist.bist_mode?_*/QN" SCAN_SKIP="u_tap.*" VIEW_WHEN_PIN=pix0_tvalid \
-	REVISION_CELLS="u_revision.*"
+	REVISION_CELLS="u_revision.*" PARTITION_MASTERS=stats_slice LINK_BUFFER_CELL=BUFx4_ASAP7_75t_L
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-report top-image
 top-synth: $(TOP)/1_synth.v
@@ -219,7 +219,7 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scr
 
 TOP_SPARES = NAND2x1 NAND2x1 NOR2x1 INVx2 INVx2 AOI22x1 OAI22x1 XNOR2x1 BUFx4
 
-$(TOP)/3_2_place.odb: $(TOP)/3_1_global.odb flow/scripts/place.tcl flow/scripts/spares.tcl
+$(TOP)/3_2_place.odb: $(TOP)/3_1_global.odb flow/scripts/place.tcl flow/scripts/link_buffers.tcl flow/scripts/spares.tcl
 	$(TOP_ENV) $(SPARE_ENV) SPARE_CELLS=$(call spare_list,$(TOP_SPARES)) $(OPENROAD) flow/scripts/place.tcl > $(TOP)/3_2_place.log 2>&1
 
 $(TOP)/reports/3_place_%.txt: $(TOP)/3_2_place.odb flow/scripts/report.tcl flow/sdc/stats_top_%.sdc

@@ -18,6 +18,9 @@ set_max_delay 10000 -from [get_ports $::env(TEST_PORTS)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
+# Buffers by the pins of links between partitions, before repair sizes them
+source [file join [file dirname [info script]] link_buffers.tcl]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
