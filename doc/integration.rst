@@ -99,7 +99,8 @@ few ps against the view, and the chip should then time the engine flat.
 The views' output tables are timed over lumped loads, so a long resistive
 net beyond an output pin is left to the timer's driver model. Inside the
 engine, every net from a slice whose load's edge reads over 200 ps at SS
-is buffered at the slice's pin, so the slices drive short nets. The
+is buffered at the slice's pin, so the slices drive short nets, and each
+scan link between two slices has a buffer by both of its slice pins. The
 release build's view check holds each level's view alone to flat timing
 within 1.8 ps at every port group, corner and mode, and the slice's view
 in the top's context within 4.7 ps at every pin (setup at

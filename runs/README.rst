@@ -20,7 +20,8 @@ in the RTL (the equivalence and RTL reports). The runs of
 ``IDCODE`` for metal-only changes. The run of
 `repair_twelfth <repair_twelfth.rst>`_ used the RTL of commit 6ba8a68, which
 mends the frame end with ``tvalid`` gaps, the TAP's reset and the
-phase-detect drop count.
+phase-detect drop count. The run of `links_thirteenth <links_thirteenth.rst>`_
+used the same RTL, and laid out the top alone again.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +359,12 @@ phase-detect drop count.
      - 0
      - 0
      - slice 3,440 um2 of cells, 24,949 placed cells; top 4,289 um2, 29,718 placed cells
+   * - `links_thirteenth <links_thirteenth.rst>`_, top of 5dce064 on the slice of 6ba8a68's clean build
+     - top
+     - a BUFx4 by each pin of the 24 scan links between slices: view check passes (at most +4.9 ps, +2.8 ps at the links); top SIGNOFF PASS with --record; top SIGNOFF PASS with --release (30 checks); every own check and netlist test passes; 1,736 hold cells at the top
+     - top +39.1; flat +20.9
+     - 0
+     - top +10.0 (FF); flat +10.0
+     - 0
+     - 0
+     - top 4,301 um2 of cells, 29,803 placed cells

@@ -26,16 +26,16 @@ stats_top,bench_pd_row_cycles,3900
 stats_top,bench_peak_end_ns,8519.53
 stats_top,bench_peak_start_ns,4660.78
 stats_top,bench_pixel_stall_cycles,0
-stats_top,cell_area_um2,4288.75
+stats_top,cell_area_um2,4300.87
 stats_top,core_area_um2,88500.1
 stats_top,die_area_um2,89824.9
 stats_top,excepted_endpoints,3320
 stats_top,exceptions,33
-stats_top,hold_slack_ns,0.01003
+stats_top,hold_slack_ns,0.010033
 stats_top,max_delays_ns,10.9434
 stats_top,period_ns,0.9434
-stats_top,power_mw,136.195
-stats_top,setup_slack_ns,0.041045
+stats_top,power_mw,136.198
+stats_top,setup_slack_ns,0.039068
 stats_top,synth_cells,24879
 stats_top,timed_endpoints,54736
-stats_top,wire_length_um,250912
+stats_top,wire_length_um,251029
