@@ -21,7 +21,9 @@ in the RTL (the equivalence and RTL reports). The runs of
 `repair_twelfth <repair_twelfth.rst>`_ used the RTL of commit 6ba8a68, which
 mends the frame end with ``tvalid`` gaps, the TAP's reset and the
 phase-detect drop count. The run of `links_thirteenth <links_thirteenth.rst>`_
-used the same RTL, and laid out the top alone again.
+used the same RTL, and laid out the top alone again, and the run of
+`clean_fourteenth <clean_fourteenth.rst>`_ built commit 3f661bc from an empty
+build folder.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +370,12 @@ used the same RTL, and laid out the top alone again.
      - 0
      - 0
      - top 4,301 um2 of cells, 29,803 placed cells
+   * - `clean_fourteenth <clean_fourteenth.rst>`_, clean build of 3f661bc
+     - both
+     - built from an empty folder: 32 of 32 slice and 27 of 27 top stage files the same as the thirteenth pass's build; slice SIGNOFF PASS with --record and --release (29 checks); top sign-off stopped unfinished
+     - slice +20.9 (top as the thirteenth pass)
+     - 0
+     - slice +5.2 (shift, FF)
+     - 0
+     - 0
+     - slice 3,440 um2 of cells, 24,949 placed cells
