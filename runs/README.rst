@@ -23,7 +23,9 @@ mends the frame end with ``tvalid`` gaps, the TAP's reset and the
 phase-detect drop count. The run of `links_thirteenth <links_thirteenth.rst>`_
 used the same RTL, and laid out the top alone again, and the run of
 `clean_fourteenth <clean_fourteenth.rst>`_ built commit 3f661bc from an empty
-build folder.
+build folder, and the run of `release_fifteenth <release_fifteenth.rst>`_
+signed off its top and ran the own checks, the netlist tests and the
+hand-off there: release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +381,12 @@ build folder.
      - 0
      - 0
      - slice 3,440 um2 of cells, 24,949 placed cells
+   * - `release_fifteenth <release_fifteenth.rst>`_, release 1.2 (the clean build of 3f661bc)
+     - both
+     - top SIGNOFF PASS with --release and the plain run (30 checks each); every own check and netlist test passes; make handoff complete
+     - top +39.1 (func, SS), slice +20.9
+     - 0
+     - top +10.0 (shift, FF), slice +5.2
+     - 0
+     - 0
+     - top 4,301 um2 of cells, 29,803 placed cells
